@@ -217,15 +217,13 @@ There is no combinational path from ``pl_ready`` to ``pl_valid``.
 Throughput
 ----------
 
-An engine is busy for 256 x (N + 2) cycles for a codeword of N iterations, 256
-cycles for each of load, N iterations and unload, with no idle cycle between
-them or between codewords. With ``sr_valid`` and ``pl_ready`` held high, the
+An engine is busy for at most 256 x (N + 2) cycles for a codeword of N
+iterations, 256 cycles for each of load, N iterations and unload, with no idle
+cycle between them or between codewords. A codeword that converges is busy for
+less, because its unload starts within the iteration in which it converged. With ``sr_valid`` and ``pl_ready`` held high, the
 block accepts one codeword every 256 cycles as long as every codeword needs
 six iterations or fewer. A codeword that needs more holds up those behind it,
-because return is in arrival order. A codeword stops iterating as soon as all
-its syndromes are zero, so its unload starts within the iteration in which it
-converged.
-
+because return is in arrival order. 
 APB registers
 -------------
 
@@ -382,7 +380,11 @@ Resets
 Each reset is asserted asynchronously and released through a two-stage
 synchronizer, followed by two plain registers. The second of these drives
 every synchronous reset of its domain, so that every register of a domain
-enters and leaves reset on the same edge. The engines' reset passes two more
+enters and leaves reset on the same edge. Each domain's reset state is also
+carried into the other domain as a "peer in reset" flag through a two-stage
+synchronizer. The flag is taken from the reset synchronizer's output, which
+falls as soon as the reset pin is asserted, so the other domain sees the flag
+before any register of the resetting domain is cleared. The engines' reset passes two more
 registers (the column tap and the engine's input register), so engines enter
 and leave reset two cycles after the rest of the core.
 

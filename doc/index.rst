@@ -1,0 +1,11 @@
+Puducherry-LDPC
+===============
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   model
+   verification
+   design_review

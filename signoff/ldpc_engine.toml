@@ -1,0 +1,29 @@
+include = "signoff/ldpc_engine.limits.toml"
+design = "designs/ldpc_engine.json"
+
+[files]
+synth = "build/ldpc_engine/results/asap7/ldpc_engine/base/1_2_yosys.v"
+odb = "build/ldpc_engine/results/asap7/ldpc_engine/base/6_final.odb"
+gds = "build/ldpc_engine/results/asap7/ldpc_engine/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/ldpc_engine_func.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["flow/sdc/ldpc_engine_scan_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
