@@ -514,10 +514,15 @@ the lane's 32 bits, with the symbol in the low nibble and the cost in the high
 nibble. Entry 0 is the hard decision with cost 0.
 
 An engine issues an unload read only against a credit, so once the remaining
-reads are covered by credits they cannot stall. ``busy`` falls when the
-remaining unload reads are covered by credits and their number equals the
-dispatch latency, so that the next codeword's first row is written in the cycle
-after the last unload read. The dispatch latency from ``busy`` falling at the
+reads are covered by credits they cannot stall. ``busy`` falls when at most
+five unload reads remain and all of them are covered by credits. With credits
+in hand it falls exactly five reads before the end, so that the next codeword's
+first row is written in the cycle after the last unload read. ``busy`` rises one
+edge after the first ``bus_load`` of a codeword is held in the input register.
+Rows of a codeword may come with gaps between them, and ``bus_last`` must come
+with the 256th row. A codeword that converges is seen as converged three
+cycles after the flip that zeroed its syndromes, so its busy time can exceed
+256 x (N + 2) by up to three cycles when N counts only whole iterations. The dispatch latency from ``busy`` falling at the
 engine's output register to the first ``bus_load`` at the engine's input
 register is five edges: return register at the column, return register at the
 centre, dispatcher decision and bus register at the centre, bus register at the
