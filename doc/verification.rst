@@ -1,0 +1,364 @@
+Verification
+============
+
+The top level ``ldpc_decoder`` is verified by one self-checking testbench,
+``ldpc_decoder_tb``, written from the specification and the Interface document
+without reference to the RTL. It runs in Verilator (``--binary --timing``) once
+for each of twelve plusarg sets, and the sign-off tool runs the same bench on
+the synthesized and final netlists. A short four-state simulation in Icarus
+Verilog checks that no control output is unknown after reset.
+
+Testbench
+---------
+
+The design is instantiated once, as ``dut``, with no parameter override and no
+hierarchical reference. The bench reads test cases with ``$readmemh`` and writes
+no file. ``clk`` takes its period from ``+period_ns`` (1.111 ns in every run)
+and ``apb_clk`` runs at 10 ns with a start phase drawn from ``+seed``. All
+stimulus randomness comes from the bench's own generators seeded by ``+seed``,
+so a run repeats exactly on RTL and on netlists.
+
+Every run starts by asserting both resets together for exactly 40 ns at a
+random phase, and no output is judged before that reset has been released. The
+first APB access of every run is made in the first ``apb_clk`` cycle after the
+release.
+
+Soft-read source
+~~~~~~~~~~~~~~~~
+
+The source sends items from a queue. An item is a codeword of a case set, the
+all-zero codeword, a short codeword (``sr_last`` on beat n < 256) or a long
+codeword (no ``sr_last`` on beat 256, then extra beats up to one with
+``sr_last``). Once ``sr_valid`` is raised it is held, with its data, until the
+beat is taken. Stalls are inserted only between beats. Across a core reset the
+source carries on with the codeword it was sending, as an upstream channel
+would.
+
+Expected codewords
+~~~~~~~~~~~~~~~~~~
+
+The bench frames the accepted beats as the block must: a codeword ends at its
+256th beat or at ``sr_last``, and after a missing ``sr_last`` beats are dropped
+up to and including the next ``sr_last``. Framing restarts when ``rst_n`` is
+released. An expected codeword is queued at each accepted first beat, so the
+queue order is the order of accepted first beats.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Frame
+     - Expected payload
+     - Expected ``pl_status[6:0]``
+   * - Beats 1 to 256 of one case codeword, ``sr_last`` on beat 256
+     - ``payload.hex`` of the set
+     - ``status.hex`` of the set
+   * - The all-zero codeword
+     - zero
+     - 0x01 (converged at load)
+   * - Any other frame
+     - hard decisions of the accepted beats, zero for missing rows
+     - 0x40
+
+The hard decision of symbol bit b of symbol k is ``sr_data[12k+3b+2]``.
+
+Payload receiver
+~~~~~~~~~~~~~~~~
+
+The receiver frames returned codewords only by ``pl_status[7]`` and
+``pl_last`` and never clears its queue because of a reset. Every transferred
+beat is compared with the expected codeword at the head of the queue. A queued
+codeword may be skipped only if it was still outstanding while ``rst_n`` was
+low. When such codewords are at the head, the returned codeword is compared
+with each of them and with the first codeword that is not at risk, and the
+earliest one that matches every beat and the status is taken. The codewords
+before it count as lost.
+
+The following are errors in every run:
+
+* a beat that differs from the expected codeword (the message gives the codeword,
+  the beat, the expected and the seen ``pl_data``),
+* a wrong ``pl_status[6:0]`` on the last beat, or a nonzero one on another beat,
+* ``pl_status[7]`` set on a beat other than the first,
+* ``pl_last`` on any beat but the 256th, or missing on it,
+* a codeword returned when none is outstanding, or before its last soft-read
+  beat was accepted,
+* a codeword cut off without ``pl_last`` when no core reset occurred, and, after
+  a codeword cut off by a core reset, a next beat without ``pl_status[7]``,
+* a codeword never returned that was not at risk from a core reset,
+* ``pl_data``, ``pl_last`` or ``pl_status`` changing, or ``pl_valid`` falling,
+  while ``pl_valid`` is high and ``pl_ready`` low,
+* ``sr_ready`` low while ``sr_valid`` is high inside a codeword (after its first
+  beat and before its last), except for one wait that starts within the first
+  four beats, while the codeword's engine is still busy,
+* ``sr_ready`` or ``pl_valid`` high from the fifth ``clk`` edge of a core reset
+  to the 40th edge after its release (the table reload alone takes 48 cycles),
+* ``apb_pready`` high in an access phase from the fourth ``apb_clk`` edge of an
+  APB reset to the second edge after its release,
+* a first beat accepted more than six cycles after ENABLE was cleared or an APB
+  reset was asserted, and before ENABLE was set again.
+
+APB master and register model
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The APB master samples at the rising edge of ``apb_clk`` and drives 1 ns after
+it. This is needed in Verilator, where a flop sees a nonblocking write that a
+task makes at the flop's own edge. Back-to-back transfers have no idle cycle.
+
+A register model follows every accepted write and predicts the outcome of every
+write from the refusal rules of the Interface document (APB registers, Refused
+accesses). A write whose ``apb_pslverr`` differs from the prediction is an
+error. A refused read must return zero, and an access to an APB-side register or
+a refused access must complete without wait states, except the first access
+after an APB reset. Read-back of all configuration registers against the model
+shows that refused writes changed nothing and that reserved bits read as zero.
+
+At the end of every run, with both streams drained, the core counters are read
+and compared with the bench's own counts since the last core reset (CW_IN,
+CW_OUT, CW_FAILED, FRAMING_ERRORS, ITERATIONS). CORE_STATUS must show
+TABLE_LOADED, ENGINES_IDLE and no busy flag, and STATUS must show ENABLE and
+TABLE_COMPLETE as the model has them, LOADER_BUSY and CORE_IN_RESET clear.
+STATUS.CORE_IDLE is not checked, because the Interface document does not define
+it.
+
+Watchdog
+~~~~~~~~
+
+A run fails with ``BENCH FAIL`` when no stream beat or APB transfer completes in
+60,000 ``clk`` cycles, or after 400,000 cycles in all. Every wait in the bench
+has its own limit, and an APB transfer fails after 200 wait states.
+
+Test cases
+----------
+
+The Python reference model writes each set to ``tests/cases/SET/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``config.hex``
+     - 66 words: SHIFT[b] and COEF[b] register values at lines 2b and 2b+1,
+       THRESHOLD at line 64, CAP at line 65
+   * - ``meta.hex``
+     - number of codewords N, largest iteration count
+   * - ``reads.hex``
+     - N x 256 beats of 97 bits (``sr_last`` in bit 96, ``sr_data`` below)
+   * - ``payload.hex``
+     - N x 256 expected ``pl_data`` words
+   * - ``status.hex``
+     - N expected ``pl_status`` values (bit 7 clear)
+
+A codeword's result depends only on its own soft reads and the set's
+configuration, so the bench repeats codewords to lengthen a run. The bench
+holds up to 256 codewords a set and two sets at a time.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 30 16
+
+   * - Run
+     - Drives
+     - Checks beyond those of every run
+     - Covers
+   * - ``+test=workload``
+     - Set ``workload`` (cap 6, every codeword six iterations or fewer, some
+       stop at the cap unconverged), 40 codewords with both streams always
+       ready. Then single codewords in an idle block: one at the cap of 6, one
+       undecoded (framing), and one of set ``cap`` at its cap of 3.
+     - Mean interval between accepted first beats, and between returned first
+       beats, after the first eight codewords is 256 cycles or fewer.
+       FIGURE codeword_cycles, iteration_cycles, lanes.
+     - Throughput (O1, B1), 2,048 / LANES cycles an iteration
+   * - ``+test=mean_six``
+     - Set ``mean_six`` (mean six iterations, cap 20), 32 codewords.
+     - FIGURE mean_six_cycles, not held to a limit.
+     - Known limitation of O1
+   * - ``+test=stalls +seed=1``
+     - Set ``stalls``, 16 codewords. ``sr_valid`` low 30% of cycles between
+       beats with occasional pauses of 20 to 420 cycles, ``pl_ready`` low 40%
+       with occasional holds of 50 to 650 cycles.
+     - Payload held under back-pressure, beats taken one a cycle inside a
+       codeword after its one permitted wait.
+     - Valid/ready on both streams
+   * - ``+test=resets +seed=2``
+     - Set ``resets``. Six resets in mid-traffic (core, APB, both, twice each,
+       40 ns at a random phase). A core reset in each ``clk`` cycle of a CW_IN
+       read (90 offsets over 100 ns). An APB reset in each ``clk`` cycle after
+       the write that sets ENABLE (60 offsets over the copy and its 16-cycle
+       wait).
+     - After each reset an APB access in the first ``apb_clk`` cycle and a
+       soft-read beat already waiting complete correctly. A CW_IN read that
+       meets a core reset ends with pslverr and zero data or returns a value
+       held before the reset. After an APB reset in the table copy,
+       CORE_STATUS.TABLE_LOADED is 0 and a waiting codeword is either decoded
+       correctly with the table or not taken until the table is written again.
+       An APB reset alone loses no codeword.
+     - L1, L2, L4, Resets
+   * - ``+test=cap``
+     - Set ``cap`` (cap 3, codewords that do not converge).
+     - At least one case codeword stops at the cap.
+     - Iteration cap
+   * - ``+test=framing``
+     - Set ``framing``. Short codewords of 1, 1, 100 and 255 beats, long ones
+       with 1, 37 and 300 extra beats, each followed by a normal codeword. A
+       core reset in mid-codeword on both streams.
+     - Framing codewords returned with status 0x40, the next codewords decoded
+       intact, FRAMING_ERRORS.
+     - L1
+   * - ``+test=reconfig``
+     - Sets ``reconfig_a`` and ``reconfig_b``. Eight codewords held inside by
+       ``pl_ready`` low while ENABLE is cleared, the table, T and cap are
+       rewritten and ENABLE is set. A second change while eight codewords
+       drain freely.
+     - All eight codewords are inside during the rewrite, and every codeword
+       decodes with the configuration it was loaded with.
+     - L2
+   * - ``+test=apb_errors``
+     - Set ``apb_errors`` and the all-zero codeword. Reset values, 17 unmapped or
+       misaligned addresses read and written, writes to STATUS and every core
+       register, a zero in each coefficient position, T of 0, 20 and 31, cap
+       0, ENABLE with COEF[31] missing or refused, ENABLE with SHIFT[0]
+       missing, writes while enabled, reserved bits set, a write racing the
+       loader, core register reads during a 300 ns core reset, an access held
+       through an APB reset.
+     - Every outcome against the register model, read-back, no codeword
+       taken before ENABLE, decoding with the accepted table.
+     - L3, Refused accesses
+   * - ``+test=forward``
+     - Set ``forward``: shifts t(0,0) = 0 and t(0,1) = 56, errors at row 7
+       lane 3 and row 8 lane 3.
+     - The set holds a codeword with status 0x03, and the block returns it.
+     - O2
+   * - ``+test=list_zero``
+     - Set ``list_zero``, soft reads with magnitude-0 bits.
+     - The set holds magnitude-0 bits.
+     - O4
+   * - ``+test=gap``
+     - Set ``gap``. Eight codewords, an idle gap of 256 x (cap + 2) + 1,024
+       cycles, then ten codewords, then a codeword paused for as long inside
+       beat 100.
+     - The first eight codewords after the gap are accepted within 7 x 256
+       cycles.
+     - O5
+   * - ``+test=order``
+     - Set ``order``, iteration counts from 0 to the cap of 20.
+     - Return in order of acceptance.
+     - In-order return
+
+Iteration time
+~~~~~~~~~~~~~~
+
+The time of one iteration is measured at the ports. In an idle block the
+latency from an accepted first beat to the returned first beat is taken for a
+codeword that stops at the cap of 6 and for one that stops at the cap of 3
+(set ``cap``). Both walk every row of every iteration, so the difference over
+three iterations is the iteration time. The undecoded return of a framing
+codeword is measured too and gives a second value with the same result. The
+lane count is 2,048 divided by the iteration time.
+
+Results
+-------
+
+Measured on the RTL with Verilator 5.046. All twelve runs took 18.6 s of wall
+time on a quiet machine and 25.3 s under load (a full build takes about 4
+minutes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Figures
+   * - workload
+     - pass
+     - codeword_cycles 256.00 (accepted and returned), iteration_cycles
+       256.00, lanes 8.000. Latencies 1,806 cycles at the cap of 6, 1,038 at
+       the cap of 3, 270 undecoded
+   * - mean_six
+     - fail
+     - mean_six_cycles 274.26. ``sr_ready`` falls after beat 7 of a codeword
+       7 times
+   * - stalls
+     - pass
+     - 16 codewords
+   * - resets
+     - fail
+     - 72 codewords checked, 104 lost to 94 core resets, 64 APB resets. The
+       reset checks pass. ``sr_ready`` falls after beat 7 of a codeword
+       6 times
+   * - cap
+     - pass
+     - 8 codewords
+   * - framing
+     - pass
+     - 20 codewords, 2 lost to the core reset
+   * - reconfig
+     - pass
+     - 32 codewords, 8 inside during the rewrite
+   * - apb_errors
+     - pass
+     - 5 codewords
+   * - forward
+     - pass
+     - 1 codeword, status 0x03
+   * - list_zero
+     - pass
+     - 8 codewords
+   * - gap
+     - pass
+     - 22 codewords
+   * - order
+     - fail
+     - ``sr_ready`` falls after beat 7 of a codeword 4 times
+
+The three failures are one fault. When the engine that takes the next codeword
+is still busy, the block accepts seven beats of that codeword before
+``sr_ready`` falls, while the Interface document (Soft-read stream) lets at most
+four beats enter before the engine takes rows. The decoded payload and status
+are correct in all three runs. The runs stand in ``tb/pending`` until the RTL
+or the stated limit changes.
+
+Four-state reset check
+----------------------
+
+``scripts/reset_x_sim.sh`` compiles the RTL, the macro models and
+``ldpc_reset_x_tb`` with ``iverilog -g2012`` in the order of ``design.json``.
+Both resets are held low for 40 ns with both clocks running and every input at
+an idle value, then released. From 60 ns after the release, ``sr_ready``,
+``pl_valid``, ``pl_last`` and ``scan_out`` are sampled at every ``clk`` edge
+and ``apb_pready`` and ``apb_pslverr`` at every ``apb_clk`` edge for 500 ns.
+Any X or Z fails the script with a nonzero exit code.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Design
+     - Result
+   * - RTL as it stands
+     - RESET_X PASS, 542 ``clk`` cycles after reset
+   * - Copy with the reset of ``pl_last`` in the collector removed
+     - RESET_X FAIL, 450 unknown samples of ``pl_last``, exit code 1
+
+Icarus parses the RTL with warnings only (``$error`` in ``always_ff`` and
+constant selects in ``always_*``). The check inherits the optimism of four-state
+``if``: a copy with the reset of the framer's beat counter removed still
+passes, because the unknown count selects a branch that drives ``sr_ready``
+from known values.
+
+Limits
+------
+
+* The bench checks the refusal of configuration writes while LOADER_BUSY is set
+  only as far as the outcome is consistent with read-back, because the moment
+  at which the synchronized flag is seen cannot be predicted at the ports.
+* STATUS.CORE_IDLE is not checked (it is not defined).
+* Scan shift is not exercised here. ``scan_en`` and ``test_mode`` are held low.
+* Expected payloads of case codewords come from the reference model. The bench
+  checks the model's intent for the forward, cap, workload and list_zero sets,
+  but not its arithmetic.
+* Random start states are applied only by the gate-level runs of the sign-off
+  tool. The RTL runs start from Verilator's initial values.
