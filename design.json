@@ -20,6 +20,7 @@
     "rtl/ldpc_list_gen.sv",
     "rtl/ldpc_list_symbol.sv",
     "rtl/ldpc_reset_sync.sv",
+    "rtl/ldpc_return_buffer.sv",
     "rtl/ldpc_return_tap.sv",
     "rtl/ldpc_status_bridge.sv",
     "rtl/ldpc_sync.sv",

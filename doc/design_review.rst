@@ -171,3 +171,20 @@ Revised plan
      - Medium
      - ``pl_status`` bit 7 marks the first beat of every codeword.
      - resets (core reset during unload)
+   * - R6. Return collision
+     - With credits given ahead and one AND-OR return, an engine that converges
+       early unloads while the engine before it still returns its banked beats,
+       and the two streams interleave on the return path.
+     - High
+     - Separate return paths and buffers for the south and north engines.
+       Consecutive codewords alternate between them, so each path carries one
+       stream at a time.
+     - order, mean_six, workload
+   * - R7. Beats taken ahead
+     - With a registered ``sr_ready``, the port register and three list
+       generator stages, the first row can wait at the bus only if up to six
+       beats enter before the engine is free, which the first contract (four)
+       did not allow.
+     - Low
+     - The contract allows six beats ahead and one wait inside a codeword.
+     - workload, mean_six, order (the bench checks the bound)

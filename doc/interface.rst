@@ -172,12 +172,14 @@ symbol 0 for a zero-filled row) with status converged 0 and iteration count 0.
 ``sr_ready`` is low while the core is in reset, while the code table is not
 loaded into the engines, while CTRL.ENABLE (as seen in the core) is clear or
 the APB domain is in reset, and while the engine that takes the next codeword
-is still busy. These conditions are checked at codeword boundaries only: once
-the first beat of a codeword has been accepted, the block takes the remaining
-beats of that codeword at one beat a cycle (a clear of CTRL.ENABLE or an APB
-reset takes effect at the next boundary). While missing rows are being
-filled, ``sr_ready`` is low. There is no combinational path from ``sr_valid``
-to ``sr_ready``.
+is still busy. ENABLE, the APB reset and the table state are checked at
+codeword boundaries only, so a clear of CTRL.ENABLE or an APB reset takes effect
+at the next boundary. The first beats of a codeword enter the input pipeline
+(at most six beats) while its engine is still busy, so that the engine's first
+row follows its last unload read without a gap. ``sr_ready`` is then low until
+the engine takes rows, and high at one beat a cycle to the end of the codeword
+after that. While missing rows are being filled, ``sr_ready`` is low. There is
+no combinational path from ``sr_valid`` to ``sr_ready``.
 
 Payload stream
 --------------
@@ -247,7 +249,7 @@ wide at a multiple of 4. Reserved bits read as zero and are ignored on write.
    * - 0x004
      - STATUS
      - RO
-     - 0
+     - 0x8
      - bit 0 ENABLE, bit 1 TABLE_COMPLETE, bit 2 LOADER_BUSY, bit 3 CORE_IDLE,
        bit 4 CORE_IN_RESET
    * - 0x008
@@ -274,7 +276,7 @@ wide at a multiple of 4. Reserved bits read as zero and are ignored on write.
      - CW_FAILED
      - RO, core
      - 0
-     - Codewords returned with converged 0
+     - Codewords returned with converged 0 (framing errors included)
    * - 0x01C
      - FRAMING_ERRORS
      - RO, core
@@ -303,7 +305,9 @@ wide at a multiple of 4. Reserved bits read as zero and are ignored on write.
 
 CTRL, THRESHOLD, CAP, SHIFT and COEF are the configuration and live in the APB
 domain. STATUS is made of APB-side flags (LOADER_BUSY, CORE_IDLE and
-CORE_IN_RESET pass through two-stage synchronizers). The core registers
+CORE_IN_RESET pass through two-stage synchronizers). CORE_IDLE is set while
+no codeword is held anywhere in the core (input path, engines and return
+buffers), so it reads 1 after reset. The core registers
 (0x010 to 0x024) live in the core domain, are cleared by a core reset, and are
 read over a four-phase request and acknowledge. The 32-bit counters wrap.
 

@@ -142,7 +142,7 @@ order. Whenever any engine is idle, the next one in round-robin order is
 therefore idle too, and round-robin dispatch loses no engine time.
 
 A codeword ends at its 256th beat or at the beat with ``sr_last``, whichever
-comes first. The dispatcher counts beats, fills missing rows with all-zero soft
+comes first. The framer at the input port counts beats, fills missing rows with all-zero soft
 reads, drops beats after beat 256 up to and including ``sr_last``, and marks a
 mismatched codeword with ``bus_framing``. The engine returns such a codeword
 undecoded at once. The next beat always starts a new codeword, so the block
@@ -162,6 +162,15 @@ hold at least the beats of one credit round trip (credit register to engine
 and back through the return registers), so that ``pl_valid`` stays high through
 a codeword while ``pl_ready`` is high. ``pl_status`` bit 7 is set on the first
 beat of each codeword.
+
+An engine that converges early spends the credits that it was given ahead
+while the engine before it is still returning beats, so the two streams can be
+in flight together. The south (even) and north (odd) engines therefore return
+on separate registered AND-OR paths into two buffers of 18 entries, and the
+collector reads them in dispatch order. Consecutive codewords always come from
+one even and one odd engine, so no path ever carries two streams at once. A
+buffer of 14 entries is the least that keeps the interval at 256 cycles (13
+gives 257), and 18 leaves four entries of margin.
 
 Register block and table loader
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -586,8 +595,8 @@ Spine
 
 The broadcast bus runs along the spine from a register at its centre to one tap
 register for each column, and each tap feeds the two engines of its column. The
-collector mirrors it with an AND-OR return, registered at each column and at
-the centre. The list generator, dispatcher and collector sit at the centre of
+collector mirrors it with two AND-OR returns (south and north engines),
+registered at each column and at the centre. The list generator, dispatcher and collector sit at the centre of
 the spine, and the register block sits near the south pins.
 
 Pins

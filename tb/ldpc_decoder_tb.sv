@@ -8,7 +8,7 @@ module ldpc_decoder_tb;
   localparam int CONFIG_WORDS = 66;
   localparam int ZERO_SLOT = -1;
   localparam int APB_TIMEOUT = 200;
-  localparam int EARLY_BEATS = 4;
+  localparam int EARLY_BEATS = 6;
 
   localparam logic [11:0] ADDR_CTRL = 12'h000;
   localparam logic [11:0] ADDR_STATUS = 12'h004;
@@ -968,8 +968,8 @@ module ldpc_decoder_tb;
     else if (data[31:16] != 0 || data[15:8] != 0 || data[7:2] != 0 || !data[1] || (expect_loaded >= 0 && data[0] != expect_loaded[0]))
       fail($sformatf("CORE_STATUS at a quiet point: seen 0x%08h, expected engines idle, no busy flag, TABLE_LOADED %0d", data, expect_loaded));
     read_register(ADDR_STATUS, data, error);
-    if (data[31:5] != 0 || data[0] != mirror[0][0] || data[1] != table_complete() || data[2] || data[4])
-      fail($sformatf("STATUS at a quiet point: seen 0x%08h, expected ENABLE %0d, TABLE_COMPLETE %0d, loader idle, core out of reset",
+    if (data[31:5] != 0 || data[0] != mirror[0][0] || data[1] != table_complete() || data[2] || !data[3] || data[4])
+      fail($sformatf("STATUS at a quiet point: seen 0x%08h, expected ENABLE %0d, TABLE_COMPLETE %0d, loader idle, core idle, core out of reset",
                      data, mirror[0][0], table_complete()));
   endtask
 
