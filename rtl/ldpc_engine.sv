@@ -360,19 +360,15 @@ module ldpc_engine #(
   logic [3:0][5:0]      base_s;
   logic [7:0][1:0]      current_s;
   logic [7:0][4:0][1:0] best_s;
-  logic [7:0][4:0][5:0] gain_s;
-  logic [7:0][4:0]      qualified_s;
+  logic [7:0][4:0][5:0] score_s;
+  logic [7:0][4:0]      variant_s;
   logic [7:0][2:0][3:0][3:0] product_s;
   logic [7:0][3:0][3:0] best_product_s;
-  logic [7:0][3:0]      partner_valid_s;
-  logic [7:0][3:0][2:0] partner_lane_s;
-
-  logic                 flip_valid_w;
-  logic [7:0]           flip_lane_w;
 
   logic                 commit;
   logic [7:0]           winner;
-  logic [3:0][7:0][3:0] flip_value;
+  logic [7:0]           flip_lane;
+  logic [3:0][7:0][3:0] chosen_product_by_row;
   logic [3:0][7:0][3:0] best_product_by_row;
 
   // stage D: rotate the syndromes to the row's checks
@@ -424,12 +420,25 @@ module ldpc_engine #(
     end
 
     for (genvar j = 0; j < 4; j++) begin : g_check
-      logic [5:0] forward_offset;
-      logic [5:0] partner_offset;
+      logic [5:0]      forward_offset;
+      logic [7:0]      forward_select;
+      logic [7:0][3:0] forward_term;
+      logic [3:0]      forward_product;
+      logic            forward_hit;
+      logic [5:0]      partner_offset;
 
-      // flip that F decides in this cycle, two rows ahead
+      // flip that F decides in this cycle, two rows ahead. the lane is
+      // decoded first so that the flip itself passes only an AND-OR
       assign forward_offset = base_m[j] - base_s[j] + 6'(l);
-      assign lane_syndrome[j] = rotated_m[j][l] ^ ((forward_offset < 6'd8) ? flip_value[j][forward_offset[2:0]] : 4'd0);
+
+      for (genvar k = 0; k < 8; k++) begin : g_forward_lane
+        assign forward_select[k] = forward_offset == 6'(k);
+        assign forward_term[k] = forward_select[k] ? chosen_product_by_row[j][k] : 4'd0;
+      end
+
+      assign forward_product = forward_term[0] | forward_term[1] | forward_term[2] | forward_term[3] | forward_term[4] | forward_term[5] | forward_term[6] | forward_term[7];
+      assign forward_hit = |(forward_select & flip_lane);
+      assign lane_syndrome[j] = rotated_m[j][l] ^ (forward_hit ? forward_product : 4'd0);
 
       // lane of the row ahead that shares this check
       assign partner_offset = base_m[j] - base_d[j] + 6'(l);
@@ -481,6 +490,7 @@ module ldpc_engine #(
     logic [4:0][1:0]      best;
     logic [4:0][5:0]      gain;
     logic [4:0]           qualified;
+    logic [4:0][5:0]      score;
 
     // checks as read, and with the partner's flip applied
     for (genvar j = 0; j < 4; j++) begin : g_check
@@ -528,15 +538,18 @@ module ldpc_engine #(
       );
     end
 
+    // a qualified gain lies in 0 to 31, so {qualified, gain[4:0]} ranks
+    // the lanes as the signed gain does and puts every unqualified lane last
+    for (genvar v = 0; v < 5; v++) begin : g_score_s
+      assign score[v] = {qualified[v], gain[v][4:0]};
+    end
+
     always_ff @(posedge clk) begin
       current_s[l] <= current_d[l];
       best_s[l] <= best;
-      gain_s[l] <= gain;
-      qualified_s[l] <= qualified;
+      score_s[l] <= score;
       product_s[l] <= product_d[l];
       best_product_s[l] <= product_d[l][best[0]];
-      partner_valid_s[l] <= partner_valid_d[l];
-      partner_lane_s[l] <= partner_lane_d[l];
     end
   end
 
@@ -554,55 +567,63 @@ module ldpc_engine #(
     base_s <= base_d;
   end
 
-  // stage F: choose each lane's variant by the registered flip of the row
+  // stage F: each lane's variant is already chosen by the flip of the row
   // ahead, then the eight-lane maximum
-  logic [7:0][5:0]      chosen_gain;
-  logic [7:0]           chosen_qualified;
+  logic [7:0][5:0]      chosen_score;
   logic [7:0][1:0]      chosen_index;
   logic [7:0][3:0][3:0] chosen_product;
 
   for (genvar l = 0; l < 8; l++) begin : g_stage_f
-    logic [3:0] hit;
-    logic [2:0] variant;
-    logic [1:0] best;
+    logic [4:0][5:0] score_term;
+    logic [4:0][1:0] best_term;
+    logic [1:0]      best;
 
-    for (genvar j = 0; j < 4; j++) begin : g_hit
-      assign hit[j] = flip_valid_w && partner_valid_s[l][j] && flip_lane_w[partner_lane_s[l][j]];
+    for (genvar v = 0; v < 5; v++) begin : g_variant
+      assign score_term[v] = variant_s[l][v] ? score_s[l][v] : 6'd0;
+      assign best_term[v] = variant_s[l][v] ? best_s[l][v] : 2'd0;
     end
 
-    always_comb begin
-      if (hit[0]) begin
-        variant = 3'd1;
-      end else if (hit[1]) begin
-        variant = 3'd2;
-      end else if (hit[2]) begin
-        variant = 3'd3;
-      end else if (hit[3]) begin
-        variant = 3'd4;
-      end else begin
-        variant = 3'd0;
-      end
-    end
-
-    assign best = best_s[l][variant];
-    assign chosen_gain[l] = gain_s[l][variant];
-    assign chosen_qualified[l] = qualified_s[l][variant];
+    assign chosen_score[l] = score_term[0] | score_term[1] | score_term[2] | score_term[3] | score_term[4];
+    assign best = best_term[0] | best_term[1] | best_term[2] | best_term[3] | best_term[4];
     assign chosen_product[l] = product_s[l][best];
     assign chosen_index[l] = (best < current_s[l]) ? best : best + 2'd1;
+
+    for (genvar j = 0; j < 4; j++) begin : g_row
+      assign chosen_product_by_row[j][l] = chosen_product[l][j];
+    end
   end
 
   ldpc_engine_pick u_pick (
-    .gain      (chosen_gain),
-    .qualified (chosen_qualified),
-    .winner    (winner)
+    .score  (chosen_score),
+    .winner (winner)
   );
 
   // rows behind a flip that cleared every syndrome commit nothing
   assign commit = valid_s && !zero_now;
+  assign flip_lane = commit ? winner : 8'd0;
 
-  for (genvar l = 0; l < 8; l++) begin : g_flip_value
-    for (genvar j = 0; j < 4; j++) begin : g_row
-      assign flip_value[j][l] = (commit && winner[l]) ? chosen_product[l][j] : 4'd0;
+  // variant of the row in S, from the flip decided now. a partner hit in
+  // block row j selects variant j + 1, the lowest block row first. no reset
+  // is needed, because commit is low while valid_s is held in reset
+  for (genvar l = 0; l < 8; l++) begin : g_variant_next
+    logic [3:0] hit;
+
+    for (genvar j = 0; j < 4; j++) begin : g_hit
+      logic [7:0] partner_select;
+
+      for (genvar k = 0; k < 8; k++) begin : g_lane
+        assign partner_select[k] = partner_valid_d[l][j] && partner_lane_d[l][j] == 3'(k);
+      end
+
+      assign hit[j] = |(partner_select & flip_lane);
+    end
+
+    always_ff @(posedge clk) begin
+      variant_s[l][0] <= hit == 4'd0;
+      variant_s[l][1] <= hit[0];
+      variant_s[l][2] <= hit[1] && !hit[0];
+      variant_s[l][3] <= hit[2] && hit[1:0] == 2'd0;
+      variant_s[l][4] <= hit[3] && hit[2:0] == 3'd0;
     end
   end
 
@@ -612,7 +633,7 @@ module ldpc_engine #(
     logic [7:0][3:0] place_value;
 
     for (genvar l = 0; l < 8; l++) begin : g_lane
-      assign place_value[l] = load_q ? load_product[l][j] : flip_value[j][l];
+      assign place_value[l] = load_q ? load_product[l][j] : chosen_product[l][j];
     end
 
     assign place_base = load_q ? base_a[j] : base_s[j];
@@ -620,6 +641,7 @@ module ldpc_engine #(
     ldpc_engine_place u_place (
       .base   (place_base),
       .value  (place_value),
+      .select (flip_lane | {8{load_q}}),
       .update (syndrome_update[j])
     );
   end
@@ -647,13 +669,9 @@ module ldpc_engine #(
 
   always_ff @(posedge clk) begin
     if (!reset_n_q) begin
-      flip_valid_w <= 1'b0;
-      flip_lane_w <= 8'd0;
       decision_write <= 1'b0;
     end else begin
-      flip_valid_w <= commit && winner != 8'd0;
-      flip_lane_w <= commit ? winner : 8'd0;
-      decision_write <= load_q || (commit && winner != 8'd0);
+      decision_write <= load_q || flip_lane != 8'd0;
     end
   end
 
@@ -676,7 +694,7 @@ module ldpc_engine #(
   always_ff @(posedge clk) begin
     if (load_q && phase == PHASE_IDLE) begin
       last_flip_iteration <= 5'd0;
-    end else if (commit && winner != 8'd0) begin
+    end else if (flip_lane != 8'd0) begin
       last_flip_iteration <= iteration_s;
     end
     if (load_q && load_last_q) begin

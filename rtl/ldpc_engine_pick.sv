@@ -1,10 +1,9 @@
 module ldpc_engine_pick (
-  input  logic [7:0][5:0] gain,
-  input  logic [7:0]      qualified,
+  input  logic [7:0][5:0] score,
   output logic [7:0]      winner
 );
 
-  // lane l beats lane k on a higher gain, or an equal gain when l < k
+  // lane l beats lane k on a higher score, or an equal score when l < k
   logic [7:0][7:0] beats;
 
   for (genvar l = 0; l < 8; l++) begin : g_lane
@@ -12,13 +11,13 @@ module ldpc_engine_pick (
       if (k == l) begin : g_self
         assign beats[l][k] = 1'b1;
       end else if (l < k) begin : g_lower
-        assign beats[l][k] = !qualified[k] || signed'(gain[l]) >= signed'(gain[k]);
+        assign beats[l][k] = score[l] >= score[k];
       end else begin : g_higher
-        assign beats[l][k] = !qualified[k] || !(signed'(gain[k]) >= signed'(gain[l]));
+        assign beats[l][k] = score[l] > score[k];
       end
     end
 
-    assign winner[l] = qualified[l] && &beats[l];
+    assign winner[l] = score[l][5] && &beats[l];
   end
 
 endmodule
