@@ -1,0 +1,67 @@
+export DESIGN_NAME = ldpc_engine
+export PLATFORM = asap7
+
+ENGINE_RTL_DIR ?= $(PROJECT_DIR)/rtl
+FLOW_SCRIPTS = $(PROJECT_DIR)/flow/scripts
+
+# sources
+# The clock gate wrapper is replaced by its ICG view, and the macros come in
+# as Liberty black boxes.
+export VERILOG_FILES = $(sort $(wildcard $(ENGINE_RTL_DIR)/ldpc_engine*.sv)) \
+                       $(ENGINE_RTL_DIR)/ldpc_gf16_mul.sv \
+                       $(ENGINE_RTL_DIR)/ldpc_cand_ram.sv \
+                       $(ENGINE_RTL_DIR)/ldpc_dec_rf.sv \
+                       $(FLOW_SCRIPTS)/ldpc_clock_gate_icg.v
+export SDC_FILE = $(PROJECT_DIR)/flow/sdc/ldpc_engine_func.sdc
+export ENGINE_SCAN_SDC = $(PROJECT_DIR)/flow/sdc/ldpc_engine_scan_shift.sdc
+
+# libraries
+# RVT is loaded for ICGx1_ASAP7_75t_R only. LVT is named first, so it gives
+# the flops, the clock buffers and the hold buffers.
+export ASAP7_USE_VT = LVT RVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# synthesis
+# No adder map and -noabc leave the arithmetic to ABC's speed script, which
+# placed the engine within 40 ps of the period in LVT alone. ABC_AREA = 1
+# (delay mapping at much more area) was not needed.
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+export SYNTH_HIERARCHICAL = 0
+export SYNTH_HDL_FRONTEND = slang
+
+# floorplan
+# Synthesis gives 5,703 um2 of cells (46,180 cells, 4,712 flops) and the
+# macros 3,043 um2 (four 16.72 x 42 um banks and one 8.36 x 28 um regfile).
+# The scan flops add 0.073 um2 each (343 um2), and port buffers and repair at
+# placement about 2%, so 6,140 um2 of cells is placed. At 53% the core is
+# (6,140 + 3,043) / 0.53 = 17,330 um2. The core is 136.512 x 127.44 um
+# (17,397 um2, aspect 1.07), a multiple of 0.432 um across and 2.16 um up so
+# that macros on that grid keep their pins on track, with a 2.16 um margin.
+export DIE_AREA = 0 0 140.832 131.76
+export CORE_AREA = 2.16 2.16 138.672 129.6
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/floorplan_engine.tcl
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn_engine.tcl
+export IO_PLACER_V = M5
+export IO_PLACER_H = M6
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl

@@ -1,0 +1,22 @@
+# One corner a session: with several loaded, write_timing_model gives every
+# view the slow corner's clock to output.
+set corner $::env(ABSTRACT_CORNER)
+set out_dir $::env(ABSTRACT_DIR)
+set design $::env(DESIGN_NAME)
+
+source $::env(PLATFORM_TCL)
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
+  read_liberty $lib
+}
+read_db $::env(RESULTS_DIR)/3_place.odb
+
+# The views come from an SDC without set_driving_cell, because
+# write_timing_model would count the port's driver into every arc.
+read_sdc $::env(ABSTRACT_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+
+write_timing_model -library_name ${design}_${corner} $out_dir/${design}_${corner}.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $out_dir/${design}.lef
+}
