@@ -14,6 +14,36 @@ sdc = ["flow/sdc/ldpc_engine_func.sdc"]
 name = "scan_shift"
 sdc = ["flow/sdc/ldpc_engine_scan_shift.sdc"]
 
+# port budgets: half the period each way between the top's tap and return
+# registers and the engine's own, and the block's 3 ns at the scan ports in
+# shift
+[[timing.port]]
+name = "scan_in*"
+modes = ["scan_shift"]
+input_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["scan_shift"]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.555]
+output_ns = [0.0, 0.555]
+
+[[timing.port]]
+name = "*"
+modes = ["scan_shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
