@@ -605,8 +605,9 @@ Pins
 Both streams enter in the middle of the north edge on M7 and drop over the two
 central north engines (``u_engine_3`` and ``u_engine_5``) on M7 to the spine
 centre. APB, clocks, resets and test ports enter in the middle of the south
-edge on M7. Pins are placed at a pitch of 0.256 um (four M7 tracks), in this
-order from west to east, with buses in ascending bit order:
+edge on M7. Pins stand on every fourth M7 track (0.256 um), skipping the
+tracks under the M7 power straps, in this order from west to east, with every
+bus from its highest bit down:
 
 .. list-table::
    :header-rows: 1
@@ -614,15 +615,15 @@ order from west to east, with buses in ascending bit order:
    * - Edge
      - Order
    * - North (142 pins)
-     - ``sr_data[95:0]``, ``sr_valid``, ``sr_last``, ``sr_ready``,
-       ``pl_valid``, ``pl_last``, ``pl_ready``, ``pl_status[7:0]``,
+     - ``sr_valid``, ``sr_ready``, ``sr_last``, ``sr_data[95:0]``,
+       ``pl_valid``, ``pl_ready``, ``pl_last``, ``pl_status[7:0]``,
        ``pl_data[31:0]``
    * - South (123 pins)
-     - ``scan_in[17:0]``, ``scan_en``, ``test_mode``, ``clk``, ``rst_n``,
-       ``apb_clk``, ``apb_rst_n``, ``apb_psel``, ``apb_penable``,
-       ``apb_pwrite``, ``apb_paddr[11:0]``, ``apb_pwdata[31:0]``,
-       ``apb_prdata[31:0]``, ``apb_pready``, ``apb_pslverr``,
-       ``scan_out[17:0]``
+     - ``scan_out[17:0]``, ``scan_in[17:0]``, ``test_mode``, ``scan_en``,
+       ``rst_n``, ``clk``, ``apb_clk``, ``apb_rst_n``, ``apb_psel``,
+       ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:0]``,
+       ``apb_pwdata[31:0]``, ``apb_pready``, ``apb_pslverr``,
+       ``apb_prdata[31:0]``
 
 The north order is the block's side of the edge that the channel datapath
 fixed, and it must match that neighbour's order.

@@ -2,6 +2,9 @@ include = "signoff/ldpc_decoder.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+abstract = "build/ldpc_engine/abstract"
+
 [files]
 synth = "build/ldpc_decoder/results/asap7/ldpc_decoder/base/1_2_yosys.v"
 odb = "build/ldpc_decoder/results/asap7/ldpc_decoder/base/6_final.odb"
@@ -15,11 +18,19 @@ sdc = ["flow/sdc/ldpc_decoder_func.sdc"]
 name = "scan_shift"
 sdc = ["flow/sdc/ldpc_decoder_scan_shift.sdc"]
 
+# scan ports are timed at 3 ns in shift by the limits; in func they keep the
+# stream budgets, so that no endpoint is left unconstrained
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.445]
+output_ns = [0.0, 0.5]
+
 [[macro]]
 name = "ldpc_engine"
-lef = "build/ldpc_engine/abstract/ldpc_engine.lef"
+lef = "$abstract/ldpc_engine.lef"
 gds = "build/ldpc_engine/results/asap7/ldpc_engine/base/6_final.gds"
-lib = { slow = "build/ldpc_engine/abstract/ldpc_engine_slow.lib", fast = "build/ldpc_engine/abstract/ldpc_engine_fast.lib" }
+lib = { slow = "$abstract/ldpc_engine_slow.lib", typical = "$abstract/ldpc_engine_typical.lib", fast = "$abstract/ldpc_engine_fast.lib" }
 report = "build/signoff/ldpc_engine/report.json"
 
 [[macro]]

@@ -8,7 +8,11 @@ source $::env(PLATFORM_TCL)
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
 }
-read_db $::env(RESULTS_DIR)/3_place.odb
+set odb 3_place.odb
+if {[info exists ::env(ABSTRACT_ODB)]} {
+  set odb $::env(ABSTRACT_ODB)
+}
+read_db $::env(RESULTS_DIR)/$odb
 
 # The views come from an SDC without set_driving_cell, because
 # write_timing_model would count the port's driver into every arc.

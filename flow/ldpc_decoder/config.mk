@@ -1,0 +1,57 @@
+export DESIGN_NAME = ldpc_decoder
+export PLATFORM = asap7
+
+FLOW_SCRIPTS = $(PROJECT_DIR)/flow/scripts
+ENGINE_ABSTRACT_DIR ?= $(PROJECT_DIR)/build/ldpc_engine/abstract
+
+# sources
+# The engine comes in as its abstract, so its RTL stays out. The clock gate
+# wrapper is replaced by its ICG view.
+ENGINE_ONLY_RTL = ldpc_engine.sv ldpc_engine_%.sv ldpc_cand_ram.sv ldpc_dec_rf.sv ldpc_gf16_mul.sv
+export VERILOG_FILES = $(sort $(filter-out $(addprefix $(PROJECT_DIR)/rtl/,$(ENGINE_ONLY_RTL) ldpc_clock_gate.sv), \
+                         $(wildcard $(PROJECT_DIR)/rtl/*.sv))) \
+                       $(FLOW_SCRIPTS)/ldpc_clock_gate_icg.v
+export SDC_FILE = $(PROJECT_DIR)/flow/sdc/ldpc_decoder_func.sdc
+export DECODER_SDC_DIR = $(PROJECT_DIR)/flow/sdc
+
+# libraries
+export ASAP7_USE_VT = LVT RVT
+export CORNER = WC
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(ENGINE_ABSTRACT_DIR)/ldpc_engine.lef
+export ADDITIONAL_LIBS = $(ENGINE_ABSTRACT_DIR)/ldpc_engine_slow.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ENGINE_ABSTRACT_DIR)/ldpc_engine_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ENGINE_ABSTRACT_DIR)/ldpc_engine_fast.lib
+
+# synthesis
+export ADDER_MAP_FILE :=
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 0
+export SYNTH_HIERARCHICAL = 0
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/die_decoder.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace_decoder.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/floorplan_decoder.tcl
+export DECODER_CHANNEL = 10
+# more than half the widest channel, so that no row sliver stays in a channel
+export MACRO_ROWS_HALO_X = 6
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn_decoder.tcl
+# M7 power straps: width, VDD to VSS spacing, pitch, offset (um)
+export DECODER_M7_STRAPS = 0.544 4.856 10.8 2.0
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.55
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch_decoder.tcl
+# Port buffers and long-wire buffers land under the pins, over an engine or in
+# a channel, up to 135 um from the nearest spine row. Legalization may move
+# them that far into the spine (x and y in um).
+export DETAIL_PLACEMENT_ARGS = -max_displacement {60 140}
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/supplies_decoder.tcl
+export TNS_END_PERCENT = 100

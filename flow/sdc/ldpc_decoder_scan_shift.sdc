@@ -1,0 +1,52 @@
+set clk_period 10000
+
+# test controls
+# Every scan flop takes its scan input in this mode.
+set_case_analysis 1 [get_ports scan_en]
+# test_mode high bypasses the reset synchronizers, so the reset pins drive the
+# reset registers directly
+set_case_analysis 1 [get_ports test_mode]
+
+# A copy of this file read from another folder finds the shared part through
+# DECODER_SDC_DIR, as the func SDC does in the flow.
+if {[info exists ::env(DECODER_SDC_DIR)]} {
+  source $::env(DECODER_SDC_DIR)/ldpc_decoder_common.tcl
+} else {
+  source [file join [file dirname [info script]] ldpc_decoder_common.tcl]
+}
+
+# scan chains
+# Chains 0 to 15 run through the engines and chain 16 through the top's clk
+# registers, chain 17 through its apb_clk registers.
+set core_edge [at_mean_arrival clk]
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16]}]
+set_input_delay {*}$core_edge -max 3000 $core_scan_in
+set_input_delay {*}$core_edge -min 0 $core_scan_in
+
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16]}]
+set_output_delay {*}$core_edge -max 3000 $core_scan_out
+set_output_delay {*}$core_edge -min 0 $core_scan_out
+
+set apb_edge [at_mean_arrival apb_clk]
+set_input_delay {*}$apb_edge -max 3000 [get_ports {scan_in[17]}]
+set_input_delay {*}$apb_edge -min 0 [get_ports {scan_in[17]}]
+set_output_delay {*}$apb_edge -max 3000 [get_ports {scan_out[17]}]
+set_output_delay {*}$apb_edge -min 0 [get_ports {scan_out[17]}]
+
+# functional ports
+# Every port takes the shift budget in this mode.
+set stream_inputs [get_ports {sr_valid sr_data[*] sr_last pl_ready}]
+set_input_delay {*}$core_edge -max 3000 $stream_inputs
+set_input_delay {*}$core_edge -min 0 $stream_inputs
+
+set stream_outputs [get_ports {sr_ready pl_valid pl_data[*] pl_last pl_status[*]}]
+set_output_delay {*}$core_edge -max 3000 $stream_outputs
+set_output_delay {*}$core_edge -min 0 $stream_outputs
+
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_input_delay {*}$apb_edge -max 3000 $apb_inputs
+set_input_delay {*}$apb_edge -min 0 $apb_inputs
+
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_output_delay {*}$apb_edge -max 3000 $apb_outputs
+set_output_delay {*}$apb_edge -min 0 $apb_outputs
