@@ -1,5 +1,5 @@
-ldpc_engine synthesis and cell count (draft)
-============================================
+ldpc_engine synthesis and cell count
+====================================
 
 The engine is synthesized flat with ``make engine-synth`` at the slow corner
 (``CORNER = WC``), LVT first, with ``SYNTH_ARGS = -noabc``, an empty
@@ -40,6 +40,14 @@ variants and folds the load stage into the input register.
      - 42,948
      - 5,703
      - 0%
+   * - shorter flip loop (commit c4623e4)
+     - 44,373
+     - 4,615
+     - 32
+     - 3,070
+     - 41,303
+     - 5,457
+     - 0%
 
 Every flop maps to ``DFFHQNx1_ASAP7_75t_L`` and every clock gate to
 ``ICGx1_ASAP7_75t_R``. The floorplan step removed no flop of the second RTL
@@ -58,3 +66,17 @@ the cell budget must be settled before the engine is routed.
 
 Not checked: the netlist against the RTL (equivalence), and the count with
 ``ABC_AREA = 1``.
+
+Lane count
+----------
+
+The lane count is kept at 8. A 4-lane engine was not built, so its size is
+not measured. From the 8-lane breakdown of the RTL synthesis (score blocks
+about 8,000 cells, syndrome rotators 3,000, syndrome update 2,200, the rest
+flops, the code table and control that do not scale with the lanes), 4 lanes
+would save roughly 7,000 of the 44,373 cells and still lie near 37,000, so
+neither value comes near the 24,000 of the budget. At 4 lanes an iteration
+takes 512 cycles and a six-iteration codeword 4,096, which breaks the
+specification's goal of one codeword every 256 cycles (bench_codeword_cycles
+at most 256). The locked cell limit of the engine (48,000, with synthesis
+allowed 1.5 times that) holds the 8-lane engine.

@@ -1,0 +1,77 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Timing is at the slow
+corner (SS, 0.63 V, 100 C) with ideal clocks, 35 ps setup uncertainty, 5%
+derates and 10% on the typical-only macros, after placement and before the
+clock tree, so every figure is an estimate. Hold is at the fast corner before
+the tree. No run has been routed, so there is no overflow from the global
+router and no DRC count yet. The records named in the last column give the
+cause and the reports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - engine 1
+     - first full pipeline (not committed)
+     - placement
+     - -37.7
+     - -8,713
+     - -14.5
+     - not routed
+     - not run
+     - core 140.8 x 129.6 um, 50.8%
+     - ldpc_engine_place
+   * - engine 2
+     - score sharing (not committed)
+     - placement
+     - -22.9
+     - -3,589
+     - -14.0
+     - not routed
+     - not run
+     - core 140.8 x 129.6 um, 50.3%
+     - ldpc_engine_place
+   * - engine 3
+     - score sharing (not committed)
+     - placement
+     - -38.8
+     - -9,381
+     - -14.3
+     - not routed
+     - not run
+     - core 136.5 x 127.4 um, 52.7%
+     - ldpc_engine_place
+   * - engine 4
+     - c4623e4 (shorter flip loop)
+     - placement
+     - -11.8
+     - -42.3
+     - -13.1
+     - not routed
+     - not run
+     - die 140.8 x 131.8 um, 50.9%, 45,616 cells
+     - ldpc_engine_place
+   * - decoder 1
+     - top of 51050d2 on the engine abstract of engine 2
+     - placement
+     - +107.4
+     - 0
+     - +14.6
+     - not routed
+     - not run
+     - die 594.5 x 297.3 um, spine 23.5%, 31,897 cells
+     - ldpc_decoder_place
+
+Report excerpts of engine 4 and decoder 1 are in ``runs/reports/`` and the
+layout pictures in ``runs/pictures/``.
