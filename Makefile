@@ -89,6 +89,8 @@ top-place: $(PLATFORM_STAMP)
 	$(call orfs,ldpc_decoder,base,run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_place_decoder.tcl \
 		RUN_LOG_NAME_STEM=3_report_place REPORT_ODB=3_place.odb)
 	$(call status,ldpc_decoder,placed: $(TOP_REPORTS)/3_place_summary.txt)
+	$(PYTHON) scripts/check_layout_targets.py --level ldpc_decoder \
+		--odb $(TOP_RESULTS)/3_place.odb --config flow/ldpc_decoder/config.mk
 
 # CI: the top's synthesized netlist for its early sign-off, on a slow view of
 # the engine written from the CI run's global placement

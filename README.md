@@ -1,0 +1,84 @@
+# Puducherry-LDPC
+
+Puducherry-LDPC is the soft decoder behind the sixteen flash channels of the
+SSD controller. It decodes a rate-7/8 non-binary quasi-cyclic LDPC code over
+GF(16) (2,048 symbols, 4 x 32 circulants of 64) with a symbol-flipping
+algorithm. A list generator turns each symbol's soft read into four ranked
+candidates, a dispatcher loads eight engine partitions (`ldpc_engine`,
+`u_engine_0` to `u_engine_7`) over a broadcast bus, and a collector returns the
+payload in arrival order. Each engine holds one codeword in four
+`fakeram_256x64` banks and one `fakeregfile_64x64`, walks the code eight symbols
+a cycle and flips at most one symbol a cycle. Configuration comes over APB on
+its own clock. The block is implemented in ASAP7 at 900 MHz with
+OpenROAD-flow-scripts, as a top level (`ldpc_decoder`) over eight copies of one
+hardened engine.
+
+![ldpc_decoder placed](runs/pictures/ldpc_decoder_small.png)
+
+The block is **not signed off**. Both levels are placed; clock tree, routing,
+GDS and the full sign-off run are open.
+
+## Targets
+
+Figures are from the runs in `runs/runs.rst` (placement, ideal clocks, so
+timing is an estimate) and from the sign-off command's bench check. The engine
+figures are from commit c4623e4 (run engine 4); the top's from run decoder 1
+(top RTL of 51050d2 on the abstract of an earlier engine RTL with the same
+outline and ports); the bench figures from `signoff run --only bench` on
+c4623e4.
+
+| Target | Measured | Run | State |
+| --- | --- | --- | --- |
+| Core clock 900 MHz at SS 0.63 V 100 C | engine WNS -11.8 ps, TNS -42.3 ps; top WNS +107.4 ps | engine 4, decoder 1 | placed only, within the -55 ps trial bound |
+| APB 100 MHz | top apb_clk WNS +4,048 ps | decoder 1 | placed only |
+| Scan shift 100 MHz | engine setup +4,806 ps, hold -14.3 ps before the tree | engine 3, by hand | not in a scripted run |
+| Uncertainty 35/8 ps, OCV 5%, macros 10% | in every SDC; `signoff --early` passes sdc on the engine | CI | top: typical engine view added, early run open |
+| Port budgets (445/500 ps streams, 5 ns APB) | in the SDCs with `at_mean_arrival` | CI (`--early`) | met in the SDC |
+| Full scan, clock gating | engine 4,615 of 4,615 flops scanned, 2 chains; top 5,796 of 5,800 (4 synchronizer stages exempt), chains 16 and 17; 32 and 111 ICGx1 | engine 4, decoder 1 | chains stitched, shift not simulated |
+| Block 2:1 | 594.54 x 297.27 um | decoder 1 | met |
+| Streams north, APB and clocks south, on M7 | 142 north, 123 south | decoder 1 | met |
+| Engine utilization 53%, aspect 1:1 to 1:1.6 | 50.9%, 140.8 x 131.8 um (1:1.07) | engine 4 | utilization open (outline from an earlier RTL) |
+| Channels at most 12 um | 10.368 um | decoder 1 | met |
+| Engines M1 to M6, top to M7, M8 and M9 power | set in the flow | CI settings check | not routed |
+| SLVT at most 32% | 0% at both levels | engine 4, decoder 1 | met |
+| Static IR drop 3% per rail | not run | | open |
+| Flip commits within 7 cycles | edge 5 by the pipeline | | own check not written |
+| No fakeram_256x128 | removed from the run-time platform copy | `make platform` | own check not written |
+| One codeword every 256 cycles (six iterations or fewer) | 256.00 cycles | bench workload | met |
+| 2,048 cycles an iteration over the lanes | 256 x 8 = 2,048 | bench workload | met |
+| Mean of six iterations | 274.3 cycles a codeword | bench mean_six | known limitation of in-order return |
+| Cells: 24,000 an engine, 15,000 at the top | engine 44,373 synthesized, 45,616 placed; top 31,897 placed | engine 4, decoder 1 | over the estimate, within the locked limits |
+| Testbench (twelve runs) | 12 of 12 pass at both levels | `signoff --only bench` | met |
+| Mutants | 22 of 30 over all modules (73.3%), control draw passed | `signoff --only mutants` | open, in `signoff/pending` |
+
+## Open
+
+- Clock tree, routing, antennas, fill, GDS and the hand-off views.
+- `signoff run` in full at both levels; coverage; equivalence; the IR drop.
+- The project's own checks of scan shift through every chain, flat timing,
+  the commit bound, the macro counts and the absence of `fakeram_256x128`.
+- The engine outline to be re-derived from the present RTL for 53%.
+- The mutant score of the top-level draw (`signoff/pending`).
+- The engine is nearly twice the planned 24,000 cells. A 4-lane engine was not
+  built; the reason for keeping 8 lanes is in `runs/ldpc_engine_synth.rst`.
+
+## Tools
+
+The project needs the machine's `signoff` command (the project's sign-off;
+only SIGNOFF PASS is signed off), OpenROAD-flow-scripts in `$FLOW_HOME` with
+the ASAP7 platform, Yosys with `read_slang`, Verilator 5, Icarus Verilog and
+Python 3 with NumPy.
+
+## Use
+
+| Command | What it does |
+| --- | --- |
+| `make ci` | the test command: model self-test, regenerated cases, four-state reset check, `signoff --only lock,design,bench,mutants` at both levels, the engine through global placement with its checks, `signoff --early` at both levels, the floorplan settings check |
+| `make platform` | run-time copy of ASAP7 without `fakeram_256x128` |
+| `make engine-synth engine-floorplan engine-place engine-abstract` | the engine through placement and its views |
+| `make top-synth top-place` | the top on the engine's abstract |
+| `python3 model/gen_cases.py` | regenerates `tests/cases/` |
+
+`build/` holds every result and is not committed. The documents are in
+`doc/`: the specification, the interface, the model, the verification plan and
+the design review.
