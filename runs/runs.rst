@@ -73,5 +73,16 @@ cause and the reports.
      - die 594.5 x 297.3 um, spine 23.5%, 31,897 cells
      - ldpc_decoder_place
 
-Report excerpts of engine 4 and decoder 1 are in ``runs/reports/`` and the
+   * - decoder 2
+     - ab39b4b on the engine abstract of engine 4
+     - placement
+     - +98.8
+     - 0
+     - +14.6
+     - not routed
+     - not run
+     - die 594.5 x 297.3 um, spine 23.4%, 31,879 cells
+     - ldpc_decoder_place
+
+Report excerpts of engine 4 and decoder 2 are in ``runs/reports/`` and the
 layout pictures in ``runs/pictures/``.

@@ -22,32 +22,31 @@ GDS and the full sign-off run are open.
 
 Figures are from the runs in `runs/runs.rst` (placement, ideal clocks, so
 timing is an estimate) and from the sign-off command's bench check. The engine
-figures are from commit c4623e4 (run engine 4); the top's from run decoder 1
-(top RTL of 51050d2 on the abstract of an earlier engine RTL with the same
-outline and ports); the bench figures from `signoff run --only bench` on
+figures are from commit c4623e4 (run engine 4); the top's from run decoder 2
+(the top of ab39b4b on the abstract of engine 4); the bench figures from `signoff run --only bench` on
 c4623e4.
 
 | Target | Measured | Run | State |
 | --- | --- | --- | --- |
-| Core clock 900 MHz at SS 0.63 V 100 C | engine WNS -11.8 ps, TNS -42.3 ps; top WNS +107.4 ps | engine 4, decoder 1 | placed only, within the -55 ps trial bound |
-| APB 100 MHz | top apb_clk WNS +4,048 ps | decoder 1 | placed only |
+| Core clock 900 MHz at SS 0.63 V 100 C | engine WNS -11.8 ps, TNS -42.3 ps; top WNS +98.8 ps, TNS 0 | engine 4, decoder 2 | placed only, within the -55 ps trial bound |
+| APB 100 MHz | top apb_clk WNS +3,821.5 ps | decoder 2 | placed only |
 | Scan shift 100 MHz | engine setup +4,806 ps, hold -14.3 ps before the tree | engine 3, by hand | not in a scripted run |
 | Uncertainty 35/8 ps, OCV 5%, macros 10% | in every SDC; `signoff --early` passes sdc on the engine | CI | top: typical engine view added, early run open |
 | Port budgets (445/500 ps streams, 5 ns APB) | in the SDCs with `at_mean_arrival` | CI (`--early`) | met in the SDC |
-| Full scan, clock gating | engine 4,615 of 4,615 flops scanned, 2 chains; top 5,796 of 5,800 (4 synchronizer stages exempt), chains 16 and 17; 32 and 111 ICGx1 | engine 4, decoder 1 | chains stitched, shift not simulated |
-| Block 2:1 | 594.54 x 297.27 um | decoder 1 | met |
-| Streams north, APB and clocks south, on M7 | 142 north, 123 south | decoder 1 | met |
+| Full scan, clock gating | engine 4,615 of 4,615 flops scanned, 2 chains; top 5,796 of 5,800 (4 synchronizer stages exempt), chains 16 and 17; 32 and 111 ICGx1 | engine 4, decoder 2 | chains stitched, shift not simulated |
+| Block 2:1 | 594.54 x 297.27 um | decoder 2 | met |
+| Streams north, APB and clocks south, on M7 | 142 north, 123 south | decoder 2 | met |
 | Engine utilization 53%, aspect 1:1 to 1:1.6 | 50.9%, 140.8 x 131.8 um (1:1.07) | engine 4 | utilization open (outline from an earlier RTL) |
-| Channels at most 12 um | 10.368 um | decoder 1 | met |
+| Channels at most 12 um | 10.368 um | decoder 2 | met |
 | Engines M1 to M6, top to M7, M8 and M9 power | set in the flow | CI settings check | not routed |
-| SLVT at most 32% | 0% at both levels | engine 4, decoder 1 | met |
+| SLVT at most 32% | 0% at both levels | engine 4, decoder 2 | met |
 | Static IR drop 3% per rail | not run | | open |
 | Flip commits within 7 cycles | edge 5 by the pipeline | | own check not written |
 | No fakeram_256x128 | removed from the run-time platform copy | `make platform` | own check not written |
 | One codeword every 256 cycles (six iterations or fewer) | 256.00 cycles | bench workload | met |
 | 2,048 cycles an iteration over the lanes | 256 x 8 = 2,048 | bench workload | met |
 | Mean of six iterations | 274.3 cycles a codeword | bench mean_six | known limitation of in-order return |
-| Cells: 24,000 an engine, 15,000 at the top | engine 44,373 synthesized, 45,616 placed; top 31,897 placed | engine 4, decoder 1 | over the estimate, within the locked limits |
+| Cells: 24,000 an engine, 15,000 at the top | engine 44,373 synthesized, 45,616 placed; top 31,879 placed | engine 4, decoder 2 | over the estimate, within the locked limits |
 | Testbench (twelve runs) | 12 of 12 pass at both levels | `signoff --only bench` | met |
 | Mutants | 22 of 30 over all modules (73.3%), control draw passed | `signoff --only mutants` | open, in `signoff/pending` |
 
