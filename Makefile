@@ -92,18 +92,20 @@ top-place: $(PLATFORM_STAMP)
 	$(PYTHON) scripts/check_layout_targets.py --level ldpc_decoder \
 		--odb $(TOP_RESULTS)/3_place.odb --config flow/ldpc_decoder/config.mk
 
-# CI: the top's synthesized netlist for its early sign-off, on a slow view of
-# the engine written from the CI run's global placement
+# CI: the top's synthesized netlist for its early sign-off, on views of the
+# engine written from the CI run's global placement
 CI_ABSTRACT = build/ldpc_engine/ci_abstract
 
 ci-decoder-synth: $(PLATFORM_STAMP)
 	rm -rf $(CI_ABSTRACT) $(TOP_CI_RESULTS)
 	mkdir -p $(CI_ABSTRACT)
 	sed '/set_driving_cell/d' flow/sdc/ldpc_engine_func.sdc > $(CI_ABSTRACT)/ldpc_engine_abstract.sdc
-	$(call orfs,ldpc_engine,ci,run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_abstract.tcl \
-		RUN_LOG_NAME_STEM=abstract_slow ABSTRACT_CORNER=slow ABSTRACT_ODB=3_3_place_gp.odb \
-		ABSTRACT_SDC=$(CURDIR)/$(CI_ABSTRACT)/ldpc_engine_abstract.sdc \
-		ABSTRACT_DIR=$(CURDIR)/$(CI_ABSTRACT))
+	for corner in slow typical fast; do \
+		$(call orfs,ldpc_engine,ci,run RUN_SCRIPT=$(CURDIR)/flow/scripts/write_abstract.tcl \
+			RUN_LOG_NAME_STEM=abstract_$$corner ABSTRACT_CORNER=$$corner ABSTRACT_ODB=3_3_place_gp.odb \
+			ABSTRACT_SDC=$(CURDIR)/$(CI_ABSTRACT)/ldpc_engine_abstract.sdc \
+			ABSTRACT_DIR=$(CURDIR)/$(CI_ABSTRACT)) || exit 1; \
+	done
 	$(call orfs,ldpc_decoder,ci,synth ENGINE_ABSTRACT_DIR=$(CURDIR)/$(CI_ABSTRACT))
 
 clean-top:
