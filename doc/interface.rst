@@ -214,7 +214,9 @@ it sees a beat with bit 7 set, which happens only after a core reset.
 
 ``pl_data``, ``pl_last`` and ``pl_status`` hold their value while ``pl_valid``
 is high and ``pl_ready`` is low. ``pl_valid`` is low while the core is in reset.
-There is no combinational path from ``pl_ready`` to ``pl_valid``.
+There is no combinational path from ``pl_ready`` to ``pl_valid``, and
+``pl_valid`` never waits for ``pl_ready``: a beat is offered whether or not the
+receiver is ready.
 
 Throughput
 ----------

@@ -197,8 +197,8 @@ T was chosen by decoding the same 100 codewords at each value, with a cap of
 can no longer flip, and decoding fails at the noise levels that the tests use.
 T = 4 converges more often at sigma 0.40 but lets a flip through on a single
 satisfied check. The tests use T = 8 (the reset value of THRESHOLD), which gives
-the widest spread of iteration counts below the cap. reconfig_b uses T = 6 and
-boundary T = 12.
+the widest spread of iteration counts below the cap. reconfig_b uses T = 6,
+boundary T = 12 and threshold T = 15.
 
 .. list-table::
    :header-rows: 1
@@ -400,14 +400,19 @@ cap without converging.
      - 1
    * - boundary
      - forward
-     - 7
-     - main, 12, 20
-     - 1 1 1 1 1 1 2
+     - 128
+     - main, 12, 4
+     - 1 for codewords 0 to 119, 2 for 120 to 127
+   * - threshold
+     - cap
+     - 40
+     - main, 15, 1
+     - 1 for every codeword
    * - list_zero
      - list_zero
-     - 8
+     - 30
      - main, 8, 20
-     - 1 c 0 1 1 c 2 2
+     - 3 c, then 1 or c for codewords 2 to 23, then 0 1 1 c 2 c
    * - gap
      - gap
      - 16
@@ -426,15 +431,23 @@ reconfig_b.
 
 The list_zero set holds:
 
-- codeword 0, with every magnitude 0 and 18 symbol errors whose checks do not
-  meet, the right symbol being candidate 1, 2 and 3 for six errors each. All
-  costs are 0, so only the order by symbol value puts the right symbol in the
-  list (converges in one iteration);
+- codeword 0, with every magnitude 0 and symbol errors whose checks do not
+  meet, one or two for each lane and each rank of the right symbol (candidate
+  1, 2 or 3). All costs are 0, so only the order by symbol value puts the right
+  symbol in the list;
 - codeword 1, the same with three more errors whose right symbol is not in the
-  list (does not converge, status 0x28);
-- codeword 2, with every magnitude 0 and no error (converged at load);
-- codewords 3 to 7, coarse reads at sigma 0.30, 0.34, 0.37, 0.34 and 0.37, with
-  730 to 1,100 bits of magnitude 0 each.
+  list (does not converge);
+- codewords 2 to 23, with at most 40 errors each in distinct rows and checks.
+  Between them they hold, in every lane, each of the 35 sorted patterns of four
+  magnitudes with the right symbol at each rank that the pattern allows. The
+  list generator has one unit a lane, and only the decided entry reaches the
+  payload, so an entry is checked only where it is the right symbol;
+- codeword 24, with every magnitude 0 and no error (converged at load);
+- codewords 25 to 29, coarse reads at sigma 0.30, 0.34, 0.37, 0.34 and 0.37.
+
+Some pattern codewords do not converge, because a clean symbol whose four
+checks all hold other errors can pass T = 8 on three matches. Their payload is
+still exact.
 
 Forward case
 ~~~~~~~~~~~~
@@ -476,48 +489,61 @@ This case catches masking only. On stale syndromes row 8 lane 3 still gains
 Boundary set
 ~~~~~~~~~~~~
 
-The boundary set covers the other two faults. Each codeword holds up to ten
-pairs of symbol errors that share one check across a block column boundary,
-with no other check and no row in common between pairs. The first error of a
-pair is read with a wrong bit of magnitude 0 (cost 0) and flips with a gain of
-12. The second has cost 1 and reaches T = 12 only when it is scored with the
-first one's flip (gain 15 against 11). A missing variant score or forward
-therefore delays the second flip by an iteration.
+The boundary set covers the other two faults. Each codeword holds pairs of
+symbol errors that share one check across a block column boundary, at most one
+pair at each boundary, with no other check and no row in common between
+pairs. The first error of a pair has a right symbol of cost 0 and flips with a
+gain of 12. The second has cost 1 and reaches T = 12 only when it is
+scored with the first one's flip (gain 15 against 11). A missing variant score
+or forward therefore delays the second flip by an iteration. Both right
+symbols are drawn at candidate rank 1, 2 or 3, with magnitude-0 bits placing
+cheaper candidates ahead of them.
+
+The variant logic of an engine is reached only at the first row of a block
+column, in the lane and block row of the pair, so the set is laid out by
+engine. Codeword n is decoded by engine n mod 8 when the set is sent first
+after a core reset. The codewords of each engine hold between them all 102
+variant pairs of the main code outside the wrap, and the boundaries left over
+in each codeword take forward pairs.
 
 .. list-table::
    :header-rows: 1
 
-   * - Codeword
+   * - Codewords
      - Pairs
      - Rows of a pair (f is the first row of a block column)
      - Iterations
-     - ``mask``
-     - ``stale``
-     - ``no_forward``
-   * - 0 to 2
-     - 9, 10, 10
-     - f - 1 and f
+     - Faults that cost an iteration
+   * - 0 to 119 (15 for each engine)
+     - variant pairs first, then forward pairs
+     - f - 1 and f, f - 1 and f + 1, or f - 2 and f
      - 1
-     - 2
-     - 2
-     - 1
-   * - 3 to 5
-     - 10 each
-     - f - 1 and f + 1, or f - 2 and f
-     - 1
-     - 1
-     - 1
-     - 2
-   * - 6
-     - 1
+     - ``mask`` and ``stale`` where the codeword holds a variant pair,
+       ``no_forward`` where it holds a forward pair
+   * - 120 to 127 (one for each engine)
+     - one wrap pair
      - 255 and row 0 of the next iteration
      - 2
-     - 3
-     - 3
-     - 2
+     - ``mask`` and ``stale``
 
-The main code has no forward pair across the wrap from row 255 to row 0, so the
-forward at the wrap is covered only by the ordinary sets.
+A wrap pair needs a second iteration anyway, which would hide a late forward
+elsewhere in the codeword, so it is sent alone. The main code has seven variant
+pairs across the wrap and no forward pair, so the forward at the wrap is
+covered only by the ordinary sets. The cap of 4 keeps a failing run short.
+
+Threshold set
+~~~~~~~~~~~~~
+
+Every error of the threshold set is isolated (no check and no row shared with
+another error) and has a right symbol of cost 1, at candidate rank 1, 2 or 3.
+With T = 15 each fix has a gain of exactly T, so any fault in the syndrome
+flops, the rotator or the score that takes one match away leaves the symbol
+unflipped, and the codeword ends unconverged at the cap of 1. A clean symbol
+cannot reach 15. Codeword n is decoded by engine n mod 8 when the set is sent
+first after a core reset. Errors are placed so that each engine's five
+codewords read every check of every block row with each syndrome bit at 0 and
+at 1 where the coefficients allow it, which reaches between 1,871 and 1,900 of
+the 2,048 conditions for each engine.
 
 Intervals
 ~~~~~~~~~
@@ -554,7 +580,7 @@ Running
    * - Command
      - Action
    * - ``python3 model/gen_cases.py``
-     - Writes every set into ``tests/cases/`` (about 25 s). Every codeword is
+     - Writes every set into ``tests/cases/`` (about 40 s). Every codeword is
        decoded by both decoders, and the run stops if they differ.
    * - ``python3 model/gen_cases.py --check``
      - Also decodes every set again from its files
@@ -648,6 +674,11 @@ Generated files
    tests/cases/stalls/reads.hex           model/gen_cases.py
    tests/cases/stalls/payload.hex         model/gen_cases.py
    tests/cases/stalls/status.hex          model/gen_cases.py
+   tests/cases/threshold/config.hex       model/gen_cases.py
+   tests/cases/threshold/meta.hex         model/gen_cases.py
+   tests/cases/threshold/reads.hex        model/gen_cases.py
+   tests/cases/threshold/payload.hex      model/gen_cases.py
+   tests/cases/threshold/status.hex       model/gen_cases.py
    tests/cases/workload/config.hex        model/gen_cases.py
    tests/cases/workload/meta.hex          model/gen_cases.py
    tests/cases/workload/reads.hex         model/gen_cases.py

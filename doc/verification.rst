@@ -153,6 +153,11 @@ A codeword's result depends only on its own soft reads and the set's
 configuration, so the bench repeats codewords to lengthen a run. The bench
 holds up to 256 codewords a set and two sets at a time.
 
+The dispatcher gives codeword n after a core reset to engine n mod 8. The
+``boundary`` and ``threshold`` sets are laid out by engine, so the bench sends
+each of them first after the reset and fails the run if the count of accepted
+codewords is not a multiple of eight when the set starts.
+
 Runs
 ----
 
@@ -199,9 +204,11 @@ Runs
        An APB reset alone loses no codeword.
      - L1, L2, L4, Resets
    * - ``+test=cap``
-     - Set ``cap`` (cap 3, codewords that do not converge).
-     - At least one case codeword stops at the cap.
-     - Iteration cap
+     - Set ``threshold`` (T 15, cap 1) first after the reset, then set ``cap``
+       (cap 3, codewords that do not converge).
+     - At least one case codeword stops at the cap. Every fix of set
+       ``threshold`` has a gain of exactly T.
+     - Iteration cap, syndrome flops, rotator and score in every engine
    * - ``+test=framing``
      - Set ``framing``. Short codewords of 1, 1, 100 and 255 beats, long ones
        with 1, 37 and 300 extra beats, each followed by a normal codeword. A
@@ -214,8 +221,9 @@ Runs
        ``pl_ready`` low while ENABLE is cleared, the table, T and cap are
        rewritten and ENABLE is set. A second change while eight codewords
        drain freely.
-     - All eight codewords are inside during the rewrite, and every codeword
-       decodes with the configuration it was loaded with.
+     - All eight codewords are inside during the rewrite, ``pl_valid`` rises
+       while ``pl_ready`` is still held low, and every codeword decodes with
+       the configuration it was loaded with.
      - L2
    * - ``+test=apb_errors``
      - Set ``apb_errors`` and the all-zero codeword. Reset values, 17 unmapped or
@@ -229,14 +237,17 @@ Runs
        taken before ENABLE, decoding with the accepted table.
      - L3, Refused accesses
    * - ``+test=forward``
-     - Set ``forward``: shifts t(0,0) = 0 and t(0,1) = 56, errors at row 7
-       lane 3 and row 8 lane 3.
+     - Set ``boundary`` (T 12, cap 4) first after the reset, with
+       ``pl_ready`` low 10% of cycles. Then set ``forward``: shifts t(0,0) = 0
+       and t(0,1) = 56, errors at row 7 lane 3 and row 8 lane 3.
      - The set holds a codeword with status 0x03, and the block returns it.
-     - O2
+     - O2, variant scoring and forward in every engine
    * - ``+test=list_zero``
-     - Set ``list_zero``, soft reads with magnitude-0 bits.
+     - Set ``list_zero``, soft reads with magnitude-0 bits, and errors with
+       every sorted magnitude pattern and rank of the right symbol in every
+       lane. Then eight all-zero codewords in a row, one for each engine.
      - The set holds magnitude-0 bits.
-     - O4
+     - O4, list generator
    * - ``+test=gap``
      - Set ``gap``. Eight codewords, an idle gap of 256 x (cap + 2) + 1,024
        cycles, then ten codewords, then a codeword paused for as long inside
@@ -263,9 +274,10 @@ lane count is 2,048 divided by the iteration time.
 Results
 -------
 
-Measured on the RTL with Verilator 5.046. All twelve runs took 18.6 s of wall
-time on a quiet machine and 25.3 s under load (a full build takes about 4
-minutes).
+Measured on the RTL with Verilator 5.046. In the sign-off tool's bench check
+the twelve runs took 19.4 s together (the run times of the simulator added up),
+before the eight all-zero codewords were added to list_zero. A full build takes
+about 4 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -275,24 +287,20 @@ minutes).
      - Figures
    * - workload
      - pass
-     - codeword_cycles 256.00 (accepted and returned), iteration_cycles
-       256.00, lanes 8.000. Latencies 1,806 cycles at the cap of 6, 1,038 at
-       the cap of 3, 270 undecoded
+     - codeword_cycles 256.00, iteration_cycles 256.00, lanes 8.000, 43
+       codewords
    * - mean_six
-     - fail
-     - mean_six_cycles 274.26. ``sr_ready`` falls after beat 7 of a codeword
-       7 times
+     - pass
+     - mean_six_cycles 274.30, 32 codewords
    * - stalls
      - pass
      - 16 codewords
    * - resets
-     - fail
-     - 72 codewords checked, 104 lost to 94 core resets, 64 APB resets. The
-       reset checks pass. ``sr_ready`` falls after beat 7 of a codeword
-       6 times
+     - pass
+     - 72 codewords checked, 104 lost to 94 core resets, 64 APB resets
    * - cap
      - pass
-     - 8 codewords
+     - 48 codewords (40 of set threshold)
    * - framing
      - pass
      - 20 codewords, 2 lost to the core reset
@@ -304,23 +312,96 @@ minutes).
      - 5 codewords
    * - forward
      - pass
-     - 1 codeword, status 0x03
+     - 129 codewords (128 of set boundary), status 0x03 for set forward
    * - list_zero
      - pass
-     - 8 codewords
+     - 38 codewords
    * - gap
      - pass
      - 22 codewords
    * - order
-     - fail
-     - ``sr_ready`` falls after beat 7 of a codeword 4 times
+     - pass
+     - 12 codewords
 
-The three failures are one fault. When the engine that takes the next codeword
-is still busy, the block accepts seven beats of that codeword before
-``sr_ready`` falls, while the Interface document (Soft-read stream) lets at most
-four beats enter before the engine takes rows. The decoded payload and status
-are correct in all three runs. The runs stand in ``tb/pending`` until the RTL
-or the stated limit changes.
+Mutants
+-------
+
+The sign-off tool's mutant check draws 30 mutants over all modules and 20 in
+control logic (``signoff run signoff/ldpc_decoder.toml --only mutants``). The
+first draw left eight datapath survivors, so three kinds of case were added:
+
+* Set ``threshold`` puts every fix exactly at T, so a syndrome flop, rotator
+  entry or score term that takes one match away leaves a codeword unconverged.
+* Set ``boundary`` is played in the forward run and gives every engine every
+  variant pair of the main code, with the right symbols at ranks 1 to 3.
+* Set ``list_zero`` gives every lane of the list generator every sorted
+  magnitude pattern at every rank, and every lane and rank with all
+  magnitudes 0.
+
+The reconfig run also checks that ``pl_valid`` rises while ``pl_ready`` is held
+low, which the collector's handshake mutant needed. After the full check, the
+list_zero run was given eight all-zero codewords in a row, because a mutant in
+the update of ``last_flip_iteration`` shows only on a codeword that converges
+at load, and engine 4 had never received one. That mutant was run again on its
+own and fails the list_zero run (status 0x03 for 0x01), but the full check was
+not repeated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Bar
+     - Before
+     - After
+   * - All modules
+     - 26 of 30
+     - 22 of 30 (2 equivalent)
+     - 28 of 30 (2 equivalent)
+   * - Control logic
+     - 14 of 20
+     - 17 of 20
+     - 17 of 20 (18 with the last change)
+
+The RTL changed between the two draws, so four mutants of the second draw are
+new. The survivors of the second draw are listed below. The engine's own draw
+(``signoff/ldpc_engine.toml``, mutants in ``u_engine_0`` only) now catches 28 of
+30 over all of its logic (1 equivalent), where 21 of 30 were caught before.
+Its control draw stays at 13 of 20 against a bar of 14. Its seven control
+survivors are a bank enable and ``read_q`` held at 1, the lost resets of
+``load_q`` and ``unload_m``, ``load_last_q`` held at 1 in the load of
+``framing_flag``, ``cfg_write_q`` held at 1 in the load of T and the cap, and
+the unload test held at 1 in the load of ``status_hold``. Each of them changes
+only bank reads that no output uses, registers in reset whose values are
+cleared before any output reads them, or loads of a value that cannot change at
+that time (the table loader writes T and the cap only while every engine is
+idle). None of them has been shown at the ports, and by reading the RTL none
+can be, so they stay open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Reason
+   * - ``ldpc_engine_pick``, bit 1 of the lower lane's score stuck at 0 in
+       ``score[l] > score[k]`` (engine 3)
+     - It shows only when two qualified lanes of one row have equal or nearly
+       equal scores, and then both lanes flip. No set has two qualified lanes in a row at a cap that
+       leaves the loser visible.
+   * - ``ldpc_engine_score``, ``best[0]`` inverted in ``gain_each[best]``
+       (engine 2, lane 0, partner in block row 2)
+     - The gain that it corrupts only orders qualified lanes, because
+       qualification is taken from the right candidate. It needs a boundary
+       row with a second qualified lane, decoded with a cap of 1.
+   * - ``ldpc_engine``, ``read_next`` stuck at 1 when iterating stops
+       (engine 0)
+     - One extra bank read while the engine waits for unload credits. No
+       output uses its data.
+   * - ``ldpc_engine``, ``read_q`` loaded with ``read_next`` in reset
+       (engine 6)
+     - Bank reads during a core reset. No output uses their data.
+   * - ``ldpc_engine``, the flip test inverted in the update of
+       ``last_flip_iteration`` (engine 4)
+     - Caught since the last change (see above).
 
 Four-state reset check
 ----------------------

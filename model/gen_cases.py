@@ -9,10 +9,11 @@ import numpy as np
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from ldpc_model import (CAP_RESET, LANES, SYMBOLS, THRESHOLD_RESET, candidate_lists, check_case,
+from ldpc_model import (CAP_RESET, CIRCULANT, COLUMNS, GF_MUL, LANES, SYMBOLS, THRESHOLD_RESET,
+                        candidate_lists, check_case, hard_decision,
                         codeword_interval, decode_pipelined, decode_sequential, early_stop_cycles,
                         engine_busy_cycles, soft_read, steady_interval, write_case)
-from qc_code import TestCode, boundary_pairs, boundary_reads, channel, clean_reads, forward_case
+from qc_code import TestCode, boundary_pairs, channel, clean_reads, forward_case
 
 REPOSITORY = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(REPOSITORY, "tests", "cases")
@@ -155,26 +156,31 @@ def list_zero(main):
     # all magnitudes zero
     word = main.encode(rng)
     reads = [soft_read(int(value), [0] * 4) for value in word]
+    # one or two errors for each lane and rank, because the list generator has
+    # one symbol unit a lane and only the chosen entry reaches the payload
     touched = set()
-    rank_counts = [0, 0, 0, 0]
-    for symbol in rng.permutation(SYMBOLS):
-        checks = {check for check, _ in table.edges[symbol]}
-        if checks & touched:
-            continue
-        right = int(word[symbol])
-        wrong = [value for value in range(16) if value != right]
-        hard = int(wrong[rng.integers(len(wrong))])
-        others = [value for value in range(16) if value != hard][:3]
-        if right not in others:
-            continue
-        rank = others.index(right) + 1
-        if rank_counts[rank] >= 6:
-            continue
-        rank_counts[rank] += 1
-        reads[symbol] = soft_read(hard, [0] * 4)
-        touched |= checks
-        if sum(rank_counts) == 18:
-            break
+    rank_counts = {}
+    for limit in (1, 2):
+        for symbol in rng.permutation(SYMBOLS):
+            checks = {check for check, _ in table.edges[symbol]}
+            if checks & touched:
+                continue
+            right = int(word[symbol])
+            choices = []
+            for hard in rng.permutation(16):
+                others = [value for value in range(16) if value != hard][:3]
+                if hard != right and right in others:
+                    key = (int(symbol) % LANES, others.index(right) + 1)
+                    if rank_counts.get(key, 0) < limit:
+                        choices.append((int(hard), key))
+            if not choices:
+                continue
+            hard, key = min(choices, key=lambda choice: -choice[1][1])
+            rank_counts[key] = rank_counts.get(key, 0) + 1
+            reads[symbol] = soft_read(hard, [0] * 4)
+            touched |= checks
+    if len(rank_counts) != 3 * LANES:
+        raise RuntimeError("list_zero: only %d of the lane and rank pairs placed" % len(rank_counts))
     case.add(reads)
 
     # three more errors, right symbol unlisted
@@ -191,6 +197,42 @@ def list_zero(main):
             break
     case.add(unlisted)
 
+    # every sorted magnitude pattern with the right symbol at every rank it can
+    # take, in every lane. At most 40 errors a codeword, because denser errors
+    # make wrong flips on clean symbols at T = 8
+    patterns = [(a, b, c, d) for a in range(4) for b in range(a, 4) for c in range(b, 4) for d in range(c, 4)]
+    wanted = {(lane, pattern, rank) for lane in range(LANES) for pattern in patterns for rank in (1, 2, 3)}
+    for _ in range(40):
+        if not wanted:
+            break
+        word = main.encode(rng)
+        reads = clean_reads(word)
+        touched = set()
+        rows = set()
+        for symbol in rng.permutation(SYMBOLS):
+            symbol = int(symbol)
+            checks = {check for check, _ in table.edges[symbol]}
+            if len(rows) == 40:
+                break
+            if checks & touched or symbol // LANES in rows:
+                continue
+            right = int(word[symbol])
+            open_keys = [key for key in wanted if key[0] == symbol % LANES]
+            for n in rng.permutation(len(open_keys)):
+                _, pattern, rank = open_keys[n]
+                magnitudes = [int(value) for value in rng.permutation(pattern)]
+                found = [hard for hard in range(16) if hard != right
+                         and candidate_lists([soft_read(hard, magnitudes)])[0][rank][0] == right]
+                if found:
+                    reads[symbol] = soft_read(found[int(rng.integers(len(found)))], magnitudes)
+                    wanted.discard(open_keys[n])
+                    touched |= checks
+                    rows.add(symbol // LANES)
+                    break
+        case.add(reads)
+    if wanted:
+        raise RuntimeError("list_zero: %d lane, pattern and rank cases not placed" % len(wanted))
+
     # no errors
     case.add(clean_reads(main.encode(rng), 0))
 
@@ -204,31 +246,175 @@ def list_zero(main):
 def boundary(main):
     """Error pairs across block column boundaries at T = 12. The second error of
     each pair reaches the threshold only with the first one's flip, so a
-    missing variant or forward costs an iteration."""
-    case = CaseSet("boundary", main, 12, CAP_RESET)
+    missing variant or forward costs an iteration. Codeword n goes to engine
+    n mod 8 when the set follows a core reset, and each engine's codewords
+    hold every variant pair of the code between them, one pair at each
+    boundary of a codeword, with forward pairs at the boundaries left over."""
+    case = CaseSet("boundary", main, 12, 4)
     rng = np.random.default_rng(1013)
-    pairs = boundary_pairs(main.table, LANES)
-    groups = (
-        ("variant", [pair for pair in pairs if pair[0] == "variant" and pair[2] >= 64], 1, ("mask", "stale")),
-        ("forward", [pair for pair in pairs if pair[0] == "forward" and pair[2] >= 64], 1, ("no_forward",)),
-        ("wrap", [pair for pair in pairs if pair[2] < 64], 2, ("mask", "stale")),
-    )
+    table = main.table
+    pairs = boundary_pairs(table, LANES)
+    wrap = [pair for pair in pairs if pair[0] == "variant" and pair[2] < CIRCULANT]
+    pairs = [pair for pair in pairs if pair[2] >= CIRCULANT]
+    by_column = {}
+    for pair in pairs:
+        by_column.setdefault(pair[2] // CIRCULANT, []).append(pair)
+    words = [[] for _ in range(8)]
+    for engine in range(8):
+        open_variant = {pair for pair in pairs if pair[0] == "variant"}
+        open_forward = {pair for pair in pairs if pair[0] == "forward"}
+        while open_variant and len(words[engine]) < 40:
+            word = main.encode(rng)
+            reads = clean_reads(word)
+            used_checks = set()
+            used_rows = set()
+            placed = []
+            columns = sorted(rng.permutation(COLUMNS),
+                             key=lambda column: -sum(1 for pair in by_column.get(int(column), []) if pair in open_variant))
+            for column in columns:
+                group = by_column.get(int(column), [])
+                order = [group[n] for n in rng.permutation(len(group))]
+                order.sort(key=lambda pair: (pair not in open_variant, pair not in open_forward, pair[0] != "variant"))
+                for pair in order:
+                    checks = {check for symbol in pair[1:] for check, _ in table.edges[symbol]}
+                    rows = {pair[1] // LANES, pair[2] // LANES}
+                    if checks & used_checks or rows & used_rows:
+                        continue
+                    if not place_pair(rng, word, table, reads, pair):
+                        continue
+                    used_checks |= checks
+                    used_rows |= rows
+                    placed.append(pair)
+                    open_variant.discard(pair)
+                    open_forward.discard(pair)
+                    break
+            words[engine].append((reads, placed))
+        if open_variant:
+            raise RuntimeError("boundary: engine %d misses %d variant pairs" % (engine, len(open_variant)))
+
+    # engines that finished early repeat their own codewords, to keep codeword n on engine n mod 8
+    rounds = max(len(group) for group in words)
+    for group in words:
+        group.extend(group[:rounds - len(group)])
+
+    # a pair across the wrap from row 255 to row 0 needs a second iteration,
+    # which would hide a late forward elsewhere, so it goes alone
+    for engine in range(8):
+        word = main.encode(rng)
+        reads = clean_reads(word)
+        pair = wrap[engine % len(wrap)]
+        if not place_pair(rng, word, table, reads, pair):
+            raise RuntimeError("boundary: wrap pair %s not placed" % (pair,))
+        words[engine].append((reads, [pair]))
+    rounds += 1
     case.faults = []
-    for name, candidates, iterations, faults in groups:
-        for _ in range(3 if name != "wrap" else 1):
-            reads, placed = boundary_reads(main.encode(rng), main.table, candidates, rng, 10, LANES)
+    for round_number in range(rounds):
+        for engine in range(8):
+            reads, placed = words[engine][round_number]
             case.add(reads)
             result = case.results[-1]
+            iterations = 2 if any(pair[2] < CIRCULANT for pair in placed) else 1
             if not (result.converged and result.iterations == iterations):
-                raise RuntimeError("boundary: %s codeword took %d iterations" % (name, result.iterations))
+                raise RuntimeError("boundary: codeword %d took %d iterations" % (len(case.results) - 1, result.iterations))
             lists = candidate_lists(reads)
-            counts = {fault: decode_pipelined(main.table, lists, case.threshold, case.cap, fault=fault,
+            counts = {fault: decode_pipelined(table, lists, case.threshold, case.cap, fault=fault,
                                               lanes=LANES).iterations
                       for fault in ("mask", "stale", "no_forward")}
+            kinds = sum(1 for pair in placed if pair[0] == "variant")
+            faults = (("mask", "stale") if kinds else ()) + (("no_forward",) if kinds < len(placed) else ())
             if any(counts[fault] <= iterations for fault in faults):
-                raise RuntimeError("boundary: %s codeword does not catch %s" % (name, faults))
-            case.faults.append((name, len(placed), iterations, counts))
+                raise RuntimeError("boundary: codeword %d does not catch %s: %s %d" % (len(case.results) - 1, faults, counts, iterations))
+            case.faults.append((len(case.results) - 1, kinds, len(placed) - kinds, iterations, counts))
     return case
+
+
+def single_error(rng, right, magnitude, rank):
+    """Soft read of one symbol with one wrong bit of the given magnitude, whose
+    right symbol is candidate rank of the list at the cost of that magnitude.
+    Magnitude-0 bits among the others push the right symbol down the list."""
+    for _ in range(200):
+        wrong_bit = int(rng.integers(4))
+        magnitudes = [int(value) for value in rng.choice((2, 3), size=4)]
+        magnitudes[wrong_bit] = magnitude
+        if rank > 1:
+            others = [bit for bit in range(4) if bit != wrong_bit]
+            for bit in rng.permutation(others)[:int(rng.integers(1, 3))]:
+                magnitudes[int(bit)] = int(rng.choice((0, 1)))
+        read = soft_read(right ^ (1 << wrong_bit), magnitudes)
+        entries = candidate_lists([read])[0]
+        if entries[rank] == (right, magnitude):
+            return read
+    return None
+
+
+def exact_threshold(main):
+    """Isolated errors whose right symbol costs 1, at T = 15, so every fix has a
+    gain of exactly T and anything that takes 4 from it leaves the codeword
+    unconverged at the cap of 1. Codeword n goes to engine n mod 8 when the set
+    follows a core reset. Each engine's codewords are chosen so that every
+    check of every block row is read by a fix with each syndrome bit at 0 and
+    at 1."""
+    case = CaseSet("threshold", main, 15, 1)
+    rng = np.random.default_rng(1014)
+    table = main.table
+    rounds = 5
+    words = [[None] * rounds for _ in range(8)]
+    case.coverage = []
+    for engine in range(8):
+        wanted = {(check, bit, value) for check in range(256) for bit in range(4) for value in (0, 1)}
+        for round_number in range(rounds):
+            word = main.encode(rng)
+            reads = clean_reads(word)
+            used_checks = set()
+            used_rows = set()
+            for symbol in rng.permutation(SYMBOLS):
+                symbol = int(symbol)
+                checks = [check for check, _ in table.edges[symbol]]
+                if used_checks & set(checks) or symbol // LANES in used_rows:
+                    continue
+                right = int(word[symbol])
+                rank = 1 + len(used_rows) % 3
+                read = single_error(rng, right, 1, rank)
+                if read is None:
+                    continue
+                delta = right ^ hard_decision(read)
+                seen = {(check, bit, (GF_MUL[coef][delta] >> bit) & 1)
+                        for check, coef in table.edges[symbol] for bit in range(4)}
+                if not seen & wanted and len(used_rows) % 4:
+                    continue
+                wanted -= seen
+                reads[symbol] = read
+                used_checks |= set(checks)
+                used_rows.add(symbol // LANES)
+            words[engine][round_number] = reads
+        case.coverage.append(2048 - len(wanted))
+    for round_number in range(rounds):
+        for engine in range(8):
+            case.add(words[engine][round_number])
+            result = case.results[-1]
+            if not (result.converged and result.iterations == 1):
+                raise RuntimeError("threshold: codeword %d does not converge in one iteration" % (len(case.results) - 1))
+    return case
+
+
+def place_pair(rng, word, table, reads, pair):
+    """Errors on both symbols of a boundary pair. The first symbol's right value
+    costs 0 and the second's costs 1, each at a candidate rank drawn from 1 to 3,
+    and the two errors must not cancel in their shared check."""
+    _, first, second = pair
+    shared = (dict(table.edges[first]).keys() & dict(table.edges[second]).keys()).pop()
+    for _ in range(50):
+        first_read = single_error(rng, int(word[first]), 0, int(rng.integers(1, 4)))
+        second_read = single_error(rng, int(word[second]), 1, int(rng.integers(1, 4)))
+        if first_read is None or second_read is None:
+            continue
+        first_term = GF_MUL[dict(table.edges[first])[shared]][int(word[first]) ^ hard_decision(first_read)]
+        second_term = GF_MUL[dict(table.edges[second])[shared]][int(word[second]) ^ hard_decision(second_read)]
+        if first_term != second_term:
+            reads[first] = first_read
+            reads[second] = second_read
+            return True
+    return False
 
 
 def order(main):
@@ -263,6 +449,7 @@ def generate(root):
         plain("apb_errors", main, 1011, 8),
         forward(),
         boundary(main),
+        exact_threshold(main),
         list_zero(main),
         plain("gap", main, 1012, 16),
         order(main),
@@ -320,9 +507,12 @@ def statistics(sets):
 
     for case in sets:
         if case.name == "boundary":
-            print("\nboundary set: kind, pairs, iterations, iterations with each fault")
+            print("\nboundary set: codeword, variant pairs, forward pairs, iterations, iterations with each fault")
             for row in case.faults:
                 print(row)
+        if case.name == "threshold":
+            print("\nthreshold set: check, bit and value conditions reached of 2048, by engine")
+            print(case.coverage)
 
     print("\nintervals from the first accepted codeword to the last: full iterations, early stop")
     for case in sets:

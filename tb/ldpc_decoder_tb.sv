@@ -1144,13 +1144,30 @@ module ldpc_decoder_tb;
     check_counters(1);
   endtask
 
+  // codeword n of a set goes to engine n mod 8 when the set starts on a
+  // multiple of eight codewords since the core reset
+  function automatic void expect_engine_zero(string set_name);
+    if (count_in % 8 != 0)
+      fail($sformatf("case set %s starts after %0d codewords, so its codewords miss the engines they were made for",
+                     set_name, count_in));
+  endfunction
+
   task automatic run_cap();
     int capped;
     if (!load_set(0, "cap", 1'b1)) return;
+    if (!load_set(1, "threshold", 1'b1)) return;
     capped = 0;
     for (int i = 0; i < slot_count[0]; i++)
       if (case_expected_status(0, i) == 7'(config_cap(0) << 1)) capped++;
     if (capped == 0) fail($sformatf("cap case has no codeword that stops at its cap of %0d", config_cap(0)));
+
+    // every fix exactly at T, with a cap of 1
+    configure(1);
+    expect_engine_zero("threshold");
+    send_set(1, slot_count[1]);
+    wait_drain(slot_count[1] * 256 * (config_cap(1) + 3) + 4000);
+
+    disable_block();
     configure(0);
     send_set(0, slot_count[0]);
     wait_drain(slot_count[0] * 256 * (config_cap(0) + 3) + 4000);
@@ -1168,8 +1185,19 @@ module ldpc_decoder_tb;
 
   task automatic run_forward();
     if (!load_set(0, "forward", 1'b1)) return;
+    if (!load_set(1, "boundary", 1'b1)) return;
     if (find_codeword(0, 7'h03, 7'h7f) < 0)
       fail("forward case has no codeword that converges in one iteration (status 0x03)");
+
+    // error pairs across every block column boundary, on every engine
+    configure(1);
+    expect_engine_zero("boundary");
+    payload_stall_percent = 10;
+    send_set(1, slot_count[1]);
+    wait_drain(slot_count[1] * 256 * (config_cap(1) + 3) + 4000);
+    payload_stall_percent = 0;
+
+    disable_block();
     run_simple(1);
   endtask
 
@@ -1183,6 +1211,11 @@ module ldpc_decoder_tb;
     note($sformatf("%0d soft-read bits of magnitude 0", zero_bits));
     if (zero_bits == 0) fail("list_zero case has no bit of magnitude 0");
     run_simple(1);
+
+    // eight codewords in a row that converge at load reach every engine
+    for (int i = 0; i < 8; i++) void'(send_codeword(ZERO_SLOT, i));
+    wait_drain(8 * 256 * 3 + 4000);
+    check_counters(1);
   endtask
 
   task automatic run_framing();
@@ -1264,6 +1297,14 @@ module ldpc_decoder_tb;
     foreach (pending[i]) if (pending[i].slot == 0) held++;
     note($sformatf("%0d codewords of the first configuration inside during the rewrite", held));
     if (held < 8) fail($sformatf("only %0d codewords inside during the rewrite, expected 8", held));
+
+    // a decoded codeword is offered without waiting for pl_ready
+    begin
+      longint wait_start;
+      wait_start = cycle;
+      while (!pl_valid && cycle - wait_start < 20000) @(posedge clk);
+      if (!pl_valid) fail("pl_valid stayed low while pl_ready was held low with decoded codewords inside");
+    end
     enable_block();
     payload_force_low = 1'b0;
     send_set(1, 8);
