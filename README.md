@@ -23,8 +23,8 @@ GDS and the full sign-off run are open.
 Figures are from the runs in `runs/runs.rst` (placement, ideal clocks, so
 timing is an estimate) and from the sign-off command's bench check. The engine
 figures are from commit c4623e4 (run engine 4); the top's from run decoder 2
-(the top of ab39b4b on the abstract of engine 4); the bench figures from `signoff run --only bench` on
-c4623e4.
+(the top of ab39b4b on the abstract of engine 4); the bench and mutant figures from `signoff run --only bench,mutants`
+on c4623e4 with the bench of e06c7ad.
 
 | Target | Measured | Run | State |
 | --- | --- | --- | --- |
@@ -48,7 +48,7 @@ c4623e4.
 | Mean of six iterations | 274.3 cycles a codeword | bench mean_six | known limitation of in-order return |
 | Cells: 24,000 an engine, 15,000 at the top | engine 44,373 synthesized, 45,616 placed; top 31,879 placed | engine 4, decoder 2 | over the estimate, within the locked limits |
 | Testbench (twelve runs) | 12 of 12 pass at both levels | `signoff --only bench` | met |
-| Mutants | 22 of 30 over all modules (73.3%), control draw passed | `signoff --only mutants` | open, in `signoff/pending` |
+| Mutants | top level 28 of 30 and control 17 of 20; engine level 28 of 30 and control 13 of 20 (65%) | `signoff --only mutants` | engine control draw open, in `signoff/pending` |
 
 ## Open
 
@@ -57,7 +57,11 @@ c4623e4.
 - The project's own checks of scan shift through every chain, flat timing,
   the commit bound, the macro counts and the absence of `fakeram_256x128`.
 - The engine outline to be re-derived from the present RTL for 53%.
-- The mutant score of the top-level draw (`signoff/pending`).
+- The engine-level control draw of the mutants (`signoff/pending`).
+- A structural check that every synchronous reset comes from the second plain
+  register after its synchronizer (`signoff/pending`, key `reset_tree`).
+- CI takes about 30 minutes, over the 20-minute aim; the two mutant checks
+  take most of it.
 - The engine is nearly twice the planned 24,000 cells. A 4-lane engine was not
   built; the reason for keeping 8 lanes is in `runs/ldpc_engine_synth.rst`.
 
