@@ -1,5 +1,5 @@
-ldpc_engine CI through global placement (draft)
-===============================================
+ldpc_engine CI through global placement
+=======================================
 
 ``make ci-engine-place`` synthesizes the engine, builds its floorplan and runs
 timing-driven global placement in the ``ci`` variant, then runs

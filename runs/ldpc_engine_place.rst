@@ -1,5 +1,5 @@
-ldpc_engine placement at 900 MHz (draft)
-========================================
+ldpc_engine placement at 900 MHz
+================================
 
 The engine is placed with ``make engine-place`` on ASAP7 at 1,111 ps. The
 floorplan puts the four candidate banks in two stacks on the west and east
@@ -58,7 +58,7 @@ Runs
      - -14.3
      - 0.30% of tiles
    * - 4
-     - uncommitted, rotation beside the pick
+     - c4623e4, rotation beside the pick
      - 136.512 x 127.44
      - 50.9%
      - 45,616
@@ -68,8 +68,14 @@ Runs
      - -13.1
      - not kept
 
-Run 3 is the reference database (``base``). Run 4 is a trial in the variant
-``rtl2109`` on RTL that was being changed in the working tree at the time.
+Run 4 was first a trial in the variant ``rtl2109`` on RTL that was still
+being changed, and was then repeated in ``base`` on the committed RTL
+(c4623e4) with the same figures: WNS -11.8 ps, TNS -42.3 ps, hold -13.1 ps,
+45,616 cells, 50.9%. That database is the reference now, and its worst path
+(``runs/reports/ldpc_engine_place_worst_path.txt``) has moved to stage S, from
+``partner_lane_d`` to ``score_s`` through 22 cells. With the flip loop
+shortened, the engine's outline from run 3 leaves it at 50.9%, below the 53%
+of the specification, so the outline is to be derived again.
 SLVT is 0% in every run, since the placement target of -55 ps was met in LVT.
 Cells include about 2,100 tap and end cap cells.
 
