@@ -581,14 +581,35 @@ needs 4w + 3c = 2(2h + s), so::
 
     s = 2(w - h) + 1.5c
 
-The cell budget is 24,000 cells an engine and 15,000 at the top, 207,000 in
-all. An engine holds about 2,900 um2 of cells (at about 0.12 um2 a cell) and
-3,043 um2 of macros. At 53% utilization it needs about 11,200 um2, which gives
-110 x 102 um (aspect 1.08). With c = 10 um this gives s = 31 um and a block of
-470 x 235 um. The top's 15,000 cells need about 1,800 um2 of the spine's
-14,600 um2. The spine carries about 400 horizontal wires at its busiest point,
-against 645 M4 and 484 M6 tracks. All of these sizes are planning figures and
-are reset from the first synthesis.
+The plan's budget was 24,000 cells an engine and 15,000 at the top (about
+2,900 um2 of cells an engine), which gave an engine of 110 x 102 um and a block
+of 470 x 235 um. The first synthesis reset these sizes. The engine synthesizes
+to 44,373 cells (5,457 um2) and places with about 5,810 um2 of cells beside the
+3,043 um2 of macros, so 53% utilization needs a core of about 16,700 um2. The core is
+133.92 x 125.28 um (a multiple of 0.432 um across and 2.16 um up, aspect 1.07)
+inside an engine of 138.24 x 129.6 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Plan
+     - From the first synthesis
+   * - Engine (w x h)
+     - 110 x 102 um
+     - 138.24 x 129.6 um
+   * - Channel c
+     - 10 um
+     - 10.368 um (the column pitch is rounded to 0.432 um)
+   * - Spine s
+     - 31 um
+     - 32.94 um (2(w - h) + 1.5c = 32.83 um, rounded up to whole rows)
+   * - Block
+     - 470 x 235 um
+     - 584.28 x 292.14 um
+   * - Top cells
+     - 15,000
+     - 31,824 placed, 24.5% of the spine's rows
 
 Spine
 ~~~~~

@@ -138,3 +138,42 @@ Not checked
 - The grid step also makes supply pins of the M1, M2, M6 and M8 shapes that
   reach the die edge, besides the M9 pins (110). They were not removed.
 - No clock tree, routing, parasitic extraction or drop analysis was run.
+
+Placement on the engine of 53%
+------------------------------
+
+With the engine outline of 138.24 x 129.6 um the die becomes 584.28 x
+292.14 um (still 2:1), the column pitch 148.608 um, the channels 10.368 um and
+the spine 32.94 um. The column pitch is no longer a multiple of the 10.8 um
+strap pitch of M7, so each engine column meets the landings at its own offset.
+The landings stay at most 5.4 um apart, and the engine's own IR run must take
+its feed points from the column that it stands in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Decoder 2
+     - Decoder 3
+   * - Die
+     - 594.54 x 297.27 um
+     - 584.28 x 292.14 um
+   * - Cells
+     - 31,879
+     - 31,824
+   * - Spine utilization
+     - 23.4%
+     - 24.5%
+   * - Setup WNS, TNS (slow)
+     - +98.8 ps, 0
+     - +83.6 ps, 0
+   * - apb_clk WNS
+     - +3,821.5 ps
+     - +4,084.9 ps
+   * - Hold before the tree (fast)
+     - +14.6 ps
+     - +14.8 ps
+
+The worst clk path runs from ``pl_ready`` to the count of the north return
+buffer (``runs/reports/ldpc_decoder_place_worst_paths.txt``), and all 27
+checks of ``scripts/check_layout_targets.py`` pass.

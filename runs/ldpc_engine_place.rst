@@ -181,3 +181,39 @@ Not done or not checked
   budgets, drivers and loads that the SDCs set.
 * The macro timing rests on typical-only views with a 10% derate, so all
   slack figures above are estimates.
+
+Run 5: outline for 53%
+----------------------
+
+The outline of run 3 was derived from the RTL before the flip loop was
+shortened, and left run 4 at 50.9%. From the 5,815 um2 of cells that run 4
+placed, the core for 53% is 16,713 um2, and ``flow/ldpc_engine/config.mk`` now
+gives a core of 133.92 x 125.28 um in a die of 138.24 x 129.6 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 4
+     - Run 5
+   * - Core
+     - 136.512 x 127.44 um
+     - 133.92 x 125.28 um
+   * - Utilization
+     - 50.9%
+     - 52.7%
+   * - Cells
+     - 45,616
+     - 45,414
+   * - WNS, TNS (slow)
+     - -11.8 ps, -42.3 ps
+     - +6.9 ps, 0
+   * - Hold before the tree (fast)
+     - -13.1 ps
+     - -14.2 ps
+
+The shorter wires of the smaller core took the last ten failing ``score_s``
+endpoints over, and the worst path is still the stage S score into
+``score_s``. Every check of ``scripts/check_layout_targets.py`` passes (bank
+orientations, halos and buffer strips, 367 north pins on M5, two chains of
+2,308 and 2,307 flops).

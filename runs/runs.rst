@@ -84,5 +84,26 @@ cause and the reports.
      - die 594.5 x 297.3 um, spine 23.4%, 31,879 cells
      - ldpc_decoder_place
 
-Report excerpts of engine 4 and decoder 2 are in ``runs/reports/`` and the
+   * - engine 5
+     - c4623e4, outline for 53%
+     - placement
+     - +6.9
+     - 0
+     - -14.2
+     - not routed
+     - not run
+     - die 138.24 x 129.6 um, 52.7%, 45,414 cells
+     - ldpc_engine_place
+   * - decoder 3
+     - top RTL of 51050d2 on the engine abstract of engine 5
+     - placement
+     - +83.6
+     - 0
+     - +14.8
+     - not routed
+     - not run
+     - die 584.3 x 292.1 um, spine 24.5%, 31,824 cells
+     - ldpc_decoder_place
+
+Report excerpts of engine 5 and decoder 3 are in ``runs/reports/`` and the
 layout pictures in ``runs/pictures/``.

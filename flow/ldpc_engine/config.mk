@@ -43,15 +43,15 @@ export SYNTH_HIERARCHICAL = 0
 export SYNTH_HDL_FRONTEND = slang
 
 # floorplan
-# Synthesis gives 5,703 um2 of cells (46,180 cells, 4,712 flops) and the
+# Synthesis gives 5,457 um2 of cells (44,373 cells, 4,615 flops) and the
 # macros 3,043 um2 (four 16.72 x 42 um banks and one 8.36 x 28 um regfile).
-# The scan flops add 0.073 um2 each (343 um2), and port buffers and repair at
-# placement about 2%, so 6,140 um2 of cells is placed. At 53% the core is
-# (6,140 + 3,043) / 0.53 = 17,330 um2. The core is 136.512 x 127.44 um
-# (17,397 um2, aspect 1.07), a multiple of 0.432 um across and 2.16 um up so
+# Placement, with the scan flops swapped in and port and repair buffers, left
+# 5,815 um2 of cells on the previous outline. At 53% the core is
+# (5,815 + 3,043) / 0.53 = 16,713 um2. The core is 133.92 x 125.28 um
+# (16,777 um2, aspect 1.07), a multiple of 0.432 um across and 2.16 um up so
 # that macros on that grid keep their pins on track, with a 2.16 um margin.
-export DIE_AREA = 0 0 140.832 131.76
-export CORE_AREA = 2.16 2.16 138.672 129.6
+export DIE_AREA = 0 0 138.24 129.6
+export CORE_AREA = 2.16 2.16 136.08 127.44
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/floorplan_engine.tcl
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0
