@@ -31,5 +31,5 @@ reports = build/$(1)/reports/asap7/$(1)/$(2)
 
 CHECK_LAYOUT = $(PYTHON) scripts/check_layout_targets.py
 
-# $(call status,LEVEL,TEXT) appends one line to the level's milestone file
+# $(call status,LEVEL,TEXT) appends one line to the level's status file
 status = mkdir -p build/$(1) && echo "$$(date -u '+%Y-%m-%d %H:%M') $(2)" >> build/$(1)/STATUS.txt
