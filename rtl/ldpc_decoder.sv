@@ -79,8 +79,10 @@ module ldpc_decoder (
 
   // crossings into the APB domain
   logic loader_busy;
+  logic loader_busy_now;
   logic loader_busy_apb;
   logic core_idle;
+  logic core_idle_now;
   logic core_idle_apb;
   logic core_in_reset_apb;
   logic status_acknowledge;
@@ -164,7 +166,7 @@ module ldpc_decoder (
     .cfg_entry     (loader_cfg_entry),
     .cfg_threshold (loader_cfg_threshold),
     .cfg_cap       (loader_cfg_cap),
-    .busy          (loader_busy),
+    .busy          (loader_busy_now),
     .table_loaded  (table_loaded)
   );
 
@@ -282,7 +284,20 @@ module ldpc_decoder (
   );
 
   // status idle leaves out the boundary accept, which the loader alone needs
-  assign core_idle = engines_idle && !framer_busy && !list_busy && collector_idle;
+  assign core_idle_now = engines_idle && !framer_busy && !list_busy && collector_idle;
+
+  // The idle and busy flags are registered in the clk domain, so that each
+  // synchronizer into the APB domain samples one register and no logic. The
+  // reset values are those of the logic in reset.
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      core_idle <= 1'b1;
+      loader_busy <= 1'b0;
+    end else begin
+      core_idle <= core_idle_now;
+      loader_busy <= loader_busy_now;
+    end
+  end
 
   // counters and status read
   logic [191:0] core_registers;
