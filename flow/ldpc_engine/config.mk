@@ -68,6 +68,11 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 
+# Repair keeps slews 20% inside the limits. The scan_en tree, sized on
+# placement estimates, reached 354 ps at 28 scan enable pins against 320 ps
+# after routing (run engine 8).
+export SLEW_MARGIN = 20
+
 # clock tree
 # The tree is built on an estimate of M5 wires (flow/scripts/cts_pre.tcl).
 # The macros' clock pins are taken off for the build and hung on the nearest

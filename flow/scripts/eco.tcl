@@ -1,6 +1,7 @@
-# Hold ECO on a finished level without new wires: the LVT buffers and gates
-# on each failing hold path at the fast corner become their RVT twins, which
-# have the same footprint and pins and are slower. Works on 6_1_fill.odb with
+# ECO on a finished level without new wires: RVT cells on failing setup paths
+# at the slow corner become LVT, then the LVT buffers and gates on each
+# failing hold path at the fast corner become their RVT twins. Twins have the
+# same footprint and pins. Works on 6_1_fill.odb with
 # the final SPEF and writes 6_1_fill.odb again, from which the final report
 # and the GDS are made once more.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -24,6 +25,41 @@ proc slack_line {label} {
 
 slack_line "before the ECO"
 
+# setup first
+# The RVT cells on each failing setup path at the slow corner, the endpoint's
+# clock gate included, become their LVT twins. The design's clock gates are
+# RVT, whose enable setup is the longest, and the hold pass below leaves
+# these cells alone.
+set setup_margin [sta::time_ui_sta $::env(ECO_SETUP_MARGIN)]
+set setup_cells {}
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set candidates {}
+  foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 1000 \
+      -endpoint_path_count 1 -slack_max $setup_margin] {
+    set pins [list [get_property $path_end endpoint]]
+    foreach point [get_property $path_end points] {
+      lappend pins [get_property $point pin]
+    }
+    foreach pin $pins {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {$inst eq "NULL"} continue
+      set name [[$inst getMaster] getName]
+      if {![regexp {^(BUF|INV|AND|OR|NAND|NOR|XOR|XNOR|AO|OA|AOI|OAI|MAJ|HB|ICG)\w*_ASAP7_75t_R$} $name]} continue
+      dict set candidates [$inst getName] [string range $name 0 end-1]L
+    }
+  }
+  set changed 0
+  dict for {cell twin_name} $candidates {
+    set twin [$db findMaster $twin_name]
+    if {$twin eq "NULL"} continue
+    [$block findInst $cell] swapMaster $twin
+    lappend setup_cells $cell
+    incr changed
+  }
+  utl::info FLW 964 "setup pass $pass: $changed cells to LVT"
+  if {$changed == 0} break
+}
+
 # The flip-flops stay as they are, since their clock to output serves their
 # setup paths too.
 set margin [sta::time_ui_sta $::env(ECO_HOLD_MARGIN)]
@@ -37,6 +73,7 @@ for {set pass 1} {$pass <= 5} {incr pass} {
       if {$inst eq "NULL"} continue
       set name [[$inst getMaster] getName]
       if {![regexp {^(BUF|INV|AND|OR|NAND|NOR|XOR|XNOR|AO|OA|AOI|OAI|MAJ|HB)\w*_ASAP7_75t_L$} $name]} continue
+      if {[$inst getName] in $setup_cells} continue
       dict set candidates [$inst getName] [string range $name 0 end-1]R
     }
   }

@@ -21,3 +21,21 @@ proc scan_port_buffer {block port_name chain_net} {
   $buffer setPlacementStatus PLACED
   return $buffer
 }
+
+# A scan input port that the RTL leaves unread has no net when the flow
+# buffers its ports, so it would drive its chain's first flop straight from
+# the pin. Its chain starts at a buffer at the pin instead, and the returned
+# net is the buffer's output.
+proc scan_input_buffer {block port_name port_net} {
+  set bterm [$block findBTerm $port_name]
+  set stem [string map {[ _ ] {}} $port_name]
+  set chain_net [odb::dbNet_create $block "${stem}_chain"]
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set buffer [odb::dbInst_create $block $master "${stem}_buffer"]
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $chain_net
+  set box [$bterm getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  return $chain_net
+}

@@ -43,7 +43,8 @@ set chains [list \
   [column_order [lmap entry [lrange $by_x 0 [expr {$half - 1}]] {lindex $entry 1}]] \
   [column_order [lmap entry [lrange $by_x $half end] {lindex $entry 1}]]]
 
-# The net that a port's input buffer drives, or the port's own net.
+# The net that a port's input buffer drives. An unread port has no buffer
+# from the flow, and gets one at its pin.
 proc input_net {block port} {
   set net [[$block findBTerm $port] getNet]
   foreach iterm [$net getITerms] {
@@ -59,7 +60,7 @@ proc input_net {block port} {
       }
     }
   }
-  return $net
+  return [scan_input_buffer $block $port $net]
 }
 
 # The pin that feeds an output port: its output buffer's input, or the port.
