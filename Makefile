@@ -70,12 +70,13 @@ engine-final: $(PLATFORM_STAMP)
 	$(call orfs,ldpc_engine,$(ENGINE_VARIANT),clean_finish finish)
 	$(call status,ldpc_engine,final: $(ENGINE_RESULTS)/6_final.gds)
 
-# Hold ECO on the finished engine by threshold swaps alone, then the final
+# Setup and hold ECO on the finished engine by threshold swaps alone, then the final
 # report and GDS again (flow/scripts/eco.tcl).
 ECO_HOLD_MARGIN ?= 3
+ECO_SETUP_MARGIN ?= 0
 engine-eco: $(PLATFORM_STAMP)
 	$(call orfs,ldpc_engine,$(ENGINE_VARIANT),run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl \
-		RUN_LOG_NAME_STEM=6_0_eco ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN))
+		RUN_LOG_NAME_STEM=6_0_eco ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN))
 	$(call orfs,ldpc_engine,$(ENGINE_VARIANT),do-6_report do-gds)
 	$(call status,ldpc_engine,after the ECO: $(ENGINE_RESULTS)/6_final.gds)
 
@@ -127,26 +128,41 @@ top-place: $(PLATFORM_STAMP)
 	$(PYTHON) scripts/check_layout_targets.py --level ldpc_decoder \
 		--odb $(TOP_RESULTS)/3_place.odb --config flow/ldpc_decoder/config.mk
 
-# the top's steps past placement, on the engine views in TOP_ENGINE_ABSTRACT
+# the top's steps past placement, on the engine views in TOP_ENGINE_ABSTRACT.
+# They call the flow's do- steps, which start from the previous stage's
+# database: the stage rules would rebuild from synthesis whenever the views
+# are newer than its netlist.
 TOP_ENGINE_ABSTRACT ?= build/ldpc_engine/abstract
 top_orfs = $(call orfs,ldpc_decoder,base,$(1) ENGINE_ABSTRACT_DIR=$(CURDIR)/$(TOP_ENGINE_ABSTRACT) \
 	ENGINE_GDS=$(CURDIR)/$(ENGINE_RESULTS)/6_final.gds)
 
+# The tree is built on copies of the engine views whose maximum clock tree
+# path is the minimum one (flow/scripts/cts_balance_view.py); every later
+# step reads the views themselves.
+TOP_CTS_VIEWS = build/ldpc_decoder/cts_views
+
 top-cts: $(PLATFORM_STAMP)
-	$(call top_orfs,clean_cts cts)
+	rm -rf $(TOP_CTS_VIEWS) && mkdir -p $(TOP_CTS_VIEWS)
+	cp $(TOP_ENGINE_ABSTRACT)/ldpc_engine.lef $(TOP_CTS_VIEWS)/
+	for corner in slow typical fast; do \
+		$(PYTHON) flow/scripts/cts_balance_view.py $(TOP_ENGINE_ABSTRACT)/ldpc_engine_$$corner.lib \
+			$(TOP_CTS_VIEWS)/ldpc_engine_$$corner.lib || exit 1; \
+	done
+	$(call orfs,ldpc_decoder,base,clean_cts do-cts ENGINE_ABSTRACT_DIR=$(CURDIR)/$(TOP_CTS_VIEWS) \
+		ENGINE_GDS=$(CURDIR)/$(ENGINE_RESULTS)/6_final.gds)
 	$(call status,ldpc_decoder,clock tree done on $(TOP_ENGINE_ABSTRACT): $(TOP_RESULTS)/4_cts.odb)
 
 top-route: $(PLATFORM_STAMP)
-	$(call top_orfs,clean_route route)
+	$(call top_orfs,clean_route do-route)
 	$(call status,ldpc_decoder,routed: $(TOP_RESULTS)/5_route.odb)
 
 top-final: $(PLATFORM_STAMP)
-	$(call top_orfs,clean_finish finish)
+	$(call top_orfs,clean_finish do-finish do-gds)
 	$(call status,ldpc_decoder,final: $(TOP_RESULTS)/6_final.gds)
 
 top-eco: $(PLATFORM_STAMP)
 	$(call top_orfs,run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl \
-		RUN_LOG_NAME_STEM=6_0_eco ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN))
+		RUN_LOG_NAME_STEM=6_0_eco ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN))
 	$(call top_orfs,do-6_report do-gds)
 	$(call status,ldpc_decoder,after the ECO: $(TOP_RESULTS)/6_final.gds)
 

@@ -670,6 +670,35 @@ straps at a pitch of 20 um or less. Fed only at landings 110 um apart, the
 engine's macros alone would drop about 12.5 mV (2.0%) at mid-span by hand
 estimate.
 
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Width (um)
+     - Pitch (um)
+     - Level
+   * - M5
+     - 0.216 (engine), 0.12 (spine)
+     - 5.4
+     - both
+   * - M6
+     - 0.288
+     - 10.8 (engine), 5.4 (spine)
+     - both
+   * - M7
+     - 0.544, VDD and VSS 1 um apart
+     - 9.288
+     - top
+   * - M8, M9
+     - 1.6
+     - 5.4
+     - top
+
+The M7 pair pitch divides the column pitch of 148.608 um 16 times, and one
+pair stands astride the centre line of every engine. The drop analysis takes
+an engine's current into the middle of each of its M6 supply straps, so every
+strap has a landing of its own net 0.5 um from its middle.
+
 The static IR-drop limit of 3% per rail is shared as 1.5% inside an engine and
 1.5% at the top, because the drops of the two levels add. The engine's own IR
 check is fed at the top's landing points (``power.sources``), so its share is
@@ -698,7 +727,11 @@ Clock distribution
 ``clk`` enters on the south edge and is distributed along the spine to the top
 registers and to each engine's ``clk`` pin on its spine edge. Each engine has
 its own clock tree, and the top tree balances the spine registers against the
-engines' insertion delay from their timing models. ``apb_clk`` serves only the
+engines' insertion delay from their timing models. The tree builder takes a
+macro's maximum clock tree path, while the engine's registers are clocked from
+the minimum to the maximum of its own tree. The top tree is therefore built on
+copies of the views whose maximum is the minimum, and every later step reads
+the views themselves. Each engine ``clk`` pin has a leaf buffer of its own. ``apb_clk`` serves only the
 register block and the APB side of the crossings. The flat timing of the top
 with all eight engines checks every path across the boundary.
 

@@ -77,8 +77,8 @@ reason = "each domain learns that the other is in reset from that domain's synch
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_regs.cap", "u_apb_regs.enable", "u_apb_regs.status_request", "u_apb_regs.threshold", "u_status_bridge.acknowledge"]
-reason = "single registers, static while they cross or toggled as one bit of a request and acknowledge handshake, each through a two-flop synchronizer"
+from = ["u_apb_regs.cap", "u_apb_regs.enable", "u_apb_regs.status_request", "u_apb_regs.threshold", "u_status_bridge.acknowledge", "core_idle", "loader_busy"]
+reason = "single registers, static while they cross, flags that are read as status, or toggled as one bit of a request and acknowledge handshake, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"

@@ -11,7 +11,7 @@ ENGINE_ONLY_RTL = ldpc_engine.sv ldpc_engine_%.sv ldpc_cand_ram.sv ldpc_dec_rf.s
 export VERILOG_FILES = $(sort $(filter-out $(addprefix $(PROJECT_DIR)/rtl/,$(ENGINE_ONLY_RTL) ldpc_clock_gate.sv), \
                          $(wildcard $(PROJECT_DIR)/rtl/*.sv))) \
                        $(FLOW_SCRIPTS)/ldpc_clock_gate_icg.v
-export SDC_FILE = $(PROJECT_DIR)/flow/sdc/ldpc_decoder_func.sdc
+export SDC_FILE = $(PROJECT_DIR)/flow/sdc/ldpc_decoder_flow.sdc
 export DECODER_SDC_DIR = $(PROJECT_DIR)/flow/sdc
 
 # libraries
@@ -45,8 +45,10 @@ export DECODER_CHANNEL = 10
 export MACRO_ROWS_HALO_X = 6
 export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn_decoder.tcl
-# M7 power straps: width, VDD to VSS spacing, pitch, offset (um)
-export DECODER_M7_STRAPS = 0.544 4.856 10.8 2.0
+# M7 power straps: width, VDD to VSS spacing, pitch, offset (um). The VDD
+# strap's west edge stands 0.772 um west of an engine's centre line
+# (69.12 um + k 148.608 um), so that the pair straddles it.
+export DECODER_M7_STRAPS = 0.544 0.456 9.288 3.332
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
@@ -70,9 +72,14 @@ export TNS_END_PERCENT = 100
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export LDPC_SDC = $(SDC_FILE)
+export LDPC_SDC = $(PROJECT_DIR)/flow/sdc/ldpc_decoder_flow.sdc
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-export HOLD_SLACK_MARGIN = 5
+# each engine clock pin on a leaf buffer of its own (flow/scripts/cts_post.tcl)
+export LDPC_OWN_CLOCK_BUFFER_MASTERS = ldpc_engine
+# Routing took up to 5 ps of hold at the top in run decoder 5, and flat
+# timing reads hold a few picoseconds worse than the views.
+export HOLD_SLACK_MARGIN = 10
+export LDPC_SCAN_HOLD_MARGIN = 2
 export SKIP_REPORT_METRICS = 1
 
 # routing and final report

@@ -92,6 +92,45 @@ if {[llength $::ldpc_detached_clock_pins] > 0} {
   }
 }
 
+# Each clock pin of a macro named in LDPC_OWN_CLOCK_BUFFER_MASTERS gets a
+# leaf buffer of its own. The tree builder hung two engine clock pins on one
+# leaf, whose edge reached them at 205 ps (run decoder 5). A pin that shares
+# its net gets a copy of the net's driver on the driver's input net, at the
+# pin, so that its arrival stays the leaf level's.
+if {[info exists ::env(LDPC_OWN_CLOCK_BUFFER_MASTERS)]} {
+  set copies 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $::env(LDPC_OWN_CLOCK_BUFFER_MASTERS)} continue
+    set iterm [$inst findITerm clk]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      utl::error FLW 934 "[$inst getName]/clk is not connected"
+    }
+    set net [$iterm getNet]
+    set loads 0
+    foreach other [$net getITerms] {
+      if {[$other isInputSignal]} { incr loads }
+    }
+    if {$loads < 2} continue
+    set driver [ldpc_driver $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      utl::error FLW 935 "the clock net [$net getName] of [$inst getName] has no buffer driver"
+    }
+    set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_own_$copies]
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    set own_net [odb::dbNet_create $block clknet_own_$copies]
+    $own_net setSigType CLOCK
+    [$buffer findITerm Y] connect $own_net
+    $iterm disconnect
+    $iterm connect $own_net
+    lassign [ldpc_centre [$iterm getBBox]] px py
+    $buffer setLocation [expr {int($px)}] [expr {int($py)}]
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 936 "[$inst getName]/clk: own clock buffer clkbuf_own_$copies, a copy of [$driver getName]"
+    incr copies
+  }
+  utl::info FLW 937 "$copies macro clock pins moved to buffers of their own"
+}
+
 # Port budgets follow the built tree: the SDC is read again with the clock
 # tree marked as built, so that at_mean_arrival gives the tree's arrival.
 set ::clock_tree_built 1
@@ -99,7 +138,20 @@ read_sdc $::env(LDPC_SDC)
 set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
-repair_timing_helper
+
+# With scan_en free, every shift path (a flop's QN into the next flop's SI)
+# is timed in func. Repaired to the functional hold margin, the top's 5,800
+# shift paths ran the repair out of buffers (RSZ-0060), so they are repaired
+# after the rest, to LDPC_SCAN_HOLD_MARGIN alone.
+if {[info exists ::env(LDPC_SCAN_HOLD_MARGIN)]} {
+  set scan_inputs [get_pins */SI]
+  set_false_path -hold -to $scan_inputs
+  repair_timing_helper
+  unset_path_exceptions -hold -to $scan_inputs
+  repair_timing -hold -hold_margin $::env(LDPC_SCAN_HOLD_MARGIN)
+} else {
+  repair_timing_helper
+}
 detailed_placement
 check_placement -verbose
 report_worst_slack -max

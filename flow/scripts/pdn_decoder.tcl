@@ -15,13 +15,23 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # upper grid
-# M7 runs the full height over the engines and the spine. VDD and VSS stand
-# 5.4 um apart, so each engine M6 strap gets a landing of its own net every
-# 10.8 um. M8 and M9 carry power only.
+# M7 runs the full height over the engines and the spine, in VDD and VSS
+# pairs 1 um apart (DECODER_M7_STRAPS). The drop analysis takes an engine's
+# current into the middle of each of its M6 supply straps, which is the
+# engine's vertical centre line. The pair pitch of 9.288 um divides the
+# column pitch of 148.608 um 16 times, and the offset puts a pair astride
+# every engine's centre line, so that each strap gets a landing of each net
+# 0.5 um from its middle and then every 9.288 um. With landings 10.8 um apart
+# and at any phase, the middle of a strap lay up to 5.7 um of M6 from its
+# landing, and the drop was 3.82% on VDD and 4.51% on VSS (run decoder 5).
+# M8 and M9 carry power only, at a 5.4 um pitch. On the floorplan of run
+# decoder 5, with the engines' power alone, this grid read 0.59% on VDD and
+# 1.03% on VSS, against 2.36% and 2.45% with the M7 pairs and the former
+# 21.6 um pitch of M8 and M9.
 lassign $::env(DECODER_M7_STRAPS) m7_width m7_spacing m7_pitch m7_offset
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

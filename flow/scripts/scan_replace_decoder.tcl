@@ -5,4 +5,4 @@ source [file join [file dirname [info script]] scan_replace.tcl]
 # whole domain that the flow would write into every later SDC. The
 # constraints are cleared and the project's SDC is read again.
 sta::clear_sta
-read_sdc $::env(DECODER_SDC_DIR)/ldpc_decoder_func.sdc
+read_sdc $::env(LDPC_SDC)

@@ -84,7 +84,7 @@ foreach index {16 17} clock {clk apb_clk} {
     utl::error FLW 951 "no scan flops clocked from $clock"
   }
 
-  set previous [port_net $block "scan_in\[$index\]"]
+  set previous [scan_input_buffer $block "scan_in\[$index\]" [port_net $block "scan_in\[$index\]"]]
   foreach inst $chain {
     set scan_input [$inst findITerm SI]
     if {[$scan_input getNet] ne "NULL"} {

@@ -1,8 +1,12 @@
 set clk_period 1111
 
 # test controls
-# Scan shift and the reset synchronizer bypass are off in operation.
-set_case_analysis 0 [get_ports scan_en]
+# Scan shift and the reset synchronizer bypass are off in operation. The
+# flow's own constraints (ldpc_decoder_flow.sdc) leave scan_en free, bounded
+# below, so that the flow buffers its net.
+if {![info exists ldpc_flow_scan_en_free]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 # test_mode low selects the synchronized resets
 set_case_analysis 0 [get_ports test_mode]
 
@@ -46,6 +50,15 @@ set_input_delay {*}$core_edge -min 0 $core_scan_in
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16]}]
 set_output_delay {*}$core_edge -max 200 $core_scan_out
 set_output_delay {*}$core_edge -min 0 $core_scan_out
+
+# In the flow scan_en is free. The repair gives its net a buffer tree, and
+# the wire from the pin is bounded to one core cycle like a reset's. scan_en
+# is static in operation and in shift, so it has no hold relation to either
+# clock; sign-off holds it by case analysis in both modes.
+if {[info exists ldpc_flow_scan_en_free]} {
+  set_max_delay 1111 -ignore_clock_latency -from [get_ports scan_en]
+  set_false_path -hold -from [get_ports scan_en]
+}
 
 set_input_delay {*}$apb_edge -max 5000 [get_ports {scan_in[17]}]
 set_input_delay {*}$apb_edge -min 0 [get_ports {scan_in[17]}]
