@@ -163,3 +163,59 @@ break too), routing, slack, clocks, electrical and power. Open:
      - stage F, ``variant_s`` to ``syndrome`` (``runs/reports/ldpc_engine_final_worst_setup.txt``)
 
 The layout is ``runs/pictures/ldpc_engine_final.png``.
+
+Run engine 8: wider M5 straps, new feed points
+----------------------------------------------
+
+The decision memory's drop in run engine 7 lay mostly on M5. The macro's
+current rises from its M4 rails through the 0.12 um M5 straps to the M6
+straps above and below it, about 2.2 um of M5 each way at 3.86 ohm/um. The
+M5 straps are now 0.216 um wide, the next width of the layer's width table.
+On the floorplan, with the macros' power alone and the feed points of run
+engine 7, a trial of the drop analysis read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - M5 straps
+     - VSS drop, macros only
+   * - 0.12 um every 5.4 um (run engine 7)
+     - 1.77%
+   * - 0.12 um every 2.7 um
+     - 1.35%
+   * - 0.216 um every 5.4 um
+     - 1.20%
+   * - 0.312 um every 5.4 um
+     - 1.14%
+
+The engine is fed at the landings of the top's new grid (pairs every
+9.288 um, 180 points a net). Variant ``fp4`` was built from the floorplan of
+run engine 7 on 8 threads: placement 3 minutes, the tree 5, global routing 5.5
+and detailed routing 1 h 13 min (10,057 violations after the first pass, 0
+after the stubborn tiles pass). The ECO swapped 2 cells and took hold at FF
+from -0.5 to +4.5 ps.
+
+``signoff run signoff/ldpc_engine.toml -D variant=fp4 --record``: SIGNOFF FAIL,
+24 checks pass, ir among them at 1.26% on VDD and 1.28% on VSS. Setup is
++2.2 ps and hold +6.8 ps over all modes and corners, power 36.1 mW. Failed or
+open:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Cause and fix
+   * - electrical
+     - 28 scan enable pins at 354 ps (limit 320 ps at SS), and ``scan_in[1]``
+       with no port buffer
+     - the ``scan_en`` tree was sized on placement estimates; repair now
+       keeps slews 20% inside the limits (``SLEW_MARGIN``). The flow buffers
+       no port whose net has no load yet, and the stitch script now puts a
+       buffer at an unread scan input
+   * - mutants (control)
+     - 13 of 20
+     - unchanged; the survivors leave the top's ports unchanged
+   * - ir
+     - passes
+     - failed only on the pending row, now removed

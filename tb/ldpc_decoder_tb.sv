@@ -1319,6 +1319,25 @@ module ldpc_decoder_tb;
     send_set(0, 8);
     wait_drain(80000);
     check_counters(1);
+
+    // apb reset alone while the engines still decode, then the second
+    // configuration written before they have returned their codewords
+    payload_force_low = 1'b1;
+    send_set(0, 8);
+    wait_source_idle(20000);
+    forbid_accepts(6, "the apb reset");
+    pulse_reset(1'b0, 1'b1);
+    write_config(1, 1'b1);
+    held = 0;
+    foreach (pending[i]) if (pending[i].slot == 0) held++;
+    note($sformatf("%0d codewords of the first configuration inside after the apb reset and rewrite", held));
+    if (held < 8) fail($sformatf("only %0d codewords inside after the apb reset and rewrite, expected 8", held));
+    expect_register(ADDR_CORE_STATUS, 32'h0, 32'h1);
+    enable_block();
+    payload_force_low = 1'b0;
+    send_set(1, 8);
+    wait_drain(80000);
+    check_counters(1);
   endtask
 
   task automatic run_apb_errors();
