@@ -110,8 +110,9 @@ clean-engine:
 	rm -rf build/ldpc_engine/results build/ldpc_engine/logs build/ldpc_engine/reports build/ldpc_engine/objects
 
 # ldpc_decoder, on the engine abstract (engine-abstract first)
-TOP_RESULTS = $(call results,ldpc_decoder,base)
-TOP_REPORTS = $(call reports,ldpc_decoder,base)
+TOP_VARIANT ?= base
+TOP_RESULTS = $(call results,ldpc_decoder,$(TOP_VARIANT))
+TOP_REPORTS = $(call reports,ldpc_decoder,$(TOP_VARIANT))
 TOP_CI_RESULTS = $(call results,ldpc_decoder,ci)
 
 top-synth: $(PLATFORM_STAMP)
@@ -133,13 +134,13 @@ top-place: $(PLATFORM_STAMP)
 # database: the stage rules would rebuild from synthesis whenever the views
 # are newer than its netlist.
 TOP_ENGINE_ABSTRACT ?= build/ldpc_engine/abstract
-top_orfs = $(call orfs,ldpc_decoder,base,$(1) ENGINE_ABSTRACT_DIR=$(CURDIR)/$(TOP_ENGINE_ABSTRACT) \
+top_orfs = $(call orfs,ldpc_decoder,$(TOP_VARIANT),$(1) ENGINE_ABSTRACT_DIR=$(CURDIR)/$(TOP_ENGINE_ABSTRACT) \
 	ENGINE_GDS=$(CURDIR)/$(ENGINE_RESULTS)/6_final.gds)
 
 # The tree is built on copies of the engine views whose maximum clock tree
 # path is the minimum one (flow/scripts/cts_balance_view.py); every later
 # step reads the views themselves.
-TOP_CTS_VIEWS = build/ldpc_decoder/cts_views
+TOP_CTS_VIEWS ?= build/ldpc_decoder/cts_views
 
 top-cts: $(PLATFORM_STAMP)
 	rm -rf $(TOP_CTS_VIEWS) && mkdir -p $(TOP_CTS_VIEWS)
@@ -148,7 +149,7 @@ top-cts: $(PLATFORM_STAMP)
 		$(PYTHON) flow/scripts/cts_balance_view.py $(TOP_ENGINE_ABSTRACT)/ldpc_engine_$$corner.lib \
 			$(TOP_CTS_VIEWS)/ldpc_engine_$$corner.lib || exit 1; \
 	done
-	$(call orfs,ldpc_decoder,base,clean_cts do-cts ENGINE_ABSTRACT_DIR=$(CURDIR)/$(TOP_CTS_VIEWS) \
+	$(call orfs,ldpc_decoder,$(TOP_VARIANT),clean_cts do-cts ENGINE_ABSTRACT_DIR=$(CURDIR)/$(TOP_CTS_VIEWS) \
 		ENGINE_GDS=$(CURDIR)/$(ENGINE_RESULTS)/6_final.gds)
 	$(call status,ldpc_decoder,clock tree done on $(TOP_ENGINE_ABSTRACT): $(TOP_RESULTS)/4_cts.odb)
 
@@ -172,7 +173,7 @@ top-report: $(PLATFORM_STAMP)
 
 # the top's own views, one corner a session, from the final database and
 # copies of its SDC without set_driving_cell
-TOP_ABSTRACT_DIR = build/ldpc_decoder/abstract
+TOP_ABSTRACT_DIR ?= build/ldpc_decoder/abstract
 
 top-abstract: $(PLATFORM_STAMP)
 	rm -rf $(TOP_ABSTRACT_DIR) && mkdir -p $(TOP_ABSTRACT_DIR)

@@ -741,9 +741,19 @@ RTL freeze
 The RTL is frozen at commit 97f5046, the first state that went through
 placement, clock tree, routing and the sign-off at both levels. From then on
 an RTL change needs a reason from a report, a review or a failing test, named
-in its commit. The crossings check of that run asks for the first such change:
-the core idle flag and LOADER_BUSY are combined in logic ahead of their
-synchronizers and need a register in the ``clk`` domain after the logic.
+in its commit. The changes since the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - afcab35
+     - The core idle flag and LOADER_BUSY are each a ``clk`` register
+       (reset values 1 and 0) ahead of their synchronizers.
+     - The crossings check of run decoder 5 found both combined in logic
+       ahead of their synchronizers into ``apb_clk``.
 
 With the outline sized for 53% utilization after placement, the engine is
 138.24 x 129.6 um (17,916 um2) and the block 584.28 x 292.14 um (170,691 um2).

@@ -219,3 +219,46 @@ open:
    * - ir
      - passes
      - failed only on the pending row, now removed
+
+Run engine 9: a clean rebuild with ``make engine-all``
+------------------------------------------------------
+
+Variant ``base``, built from synthesis with the committed flow on 8 threads
+(``make engine-all``, 77 minutes from synthesis to the views): the fixes of
+run engine 8 (scan input buffers, a slew margin of 20%, wider M5 straps) and
+the ECO's setup pass are all in. Detailed routing took 55 minutes (14,730
+violations after the first pass, 0 after the tenth). The ECO found nothing to
+swap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Slow setup (ps)
+     - Fast hold (ps)
+     - Cells
+   * - placement
+     - +9.8
+     - -14.1 (before the tree)
+     - 45,446 (52.8% utilization)
+   * - final, after the ECO
+     - +1.8
+     - +3.7
+     - 51,679 (56.5%)
+
+The clock tree reaches the registers in 111 to 288 ps at SS (the decision
+memory last). The routed engine's minimum clock tree path in its views is
+188.0 ps at SS and 110.4 ps at FF, 9.4 and 7.5 ps below the views written
+after the tree (``build/ldpc_engine/abstract_cts``).
+
+``signoff run signoff/ldpc_engine.toml --record``: SIGNOFF OPEN, 26 checks
+pass, among them electrical, ir, timing, drc, lvs and gatesim (24 of 24).
+Setup is +1.8 ps and hold +5.6 ps over all modes and corners, power 36.1 mW.
+The one open check is the control draw of the mutants, 13 of 20 with the
+block bench alone (``signoff/pending``). The engine's own bench
+(``ldpc_engine_tb``, an ``[[extra_bench]]`` of the engine configuration)
+catches 16 of 20 in a run of its own (Verification, Engine testbench), which
+does not count at a release.
+
+The layout is ``runs/pictures/ldpc_engine_final.png``; the worst setup path
+is in ``runs/reports/ldpc_engine_final_worst_setup.txt``.
