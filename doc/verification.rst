@@ -427,6 +427,58 @@ the inputs that would show them.
      - One more load in the first idle cycle, before the next codeword's
        first row reaches the syndromes, so the value is the same.
 
+Engine testbench
+----------------
+
+``ldpc_engine_tb`` drives the engine's ports directly with the stimulus that
+the top never gives: a reset of one cycle in the middle of an unload, rows
+driven through the release of a reset, a configuration written while the
+engine is idle, and credits held back for 14 x 256 cycles and then given at
+15% of cycles. It is listed as an ``[[extra_bench]]`` of the engine's sign-off
+configuration, which builds it with the engine RTL, so it counts for the
+mutants and coverage but not at a release.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it checks
+   * - ``+test=decode +seed=1``, ``+seed=3``
+     - 17 codewords of sets ``cap`` and ``reconfig_b`` with the second
+       table written 5 edges after ``busy`` falls. Every beat, ``out_first``,
+       ``out_last`` and ``out_status`` against the case files, no beat
+       without a credit, ``busy`` high while beats remain.
+   * - ``+test=resets +seed=2``
+     - 5 codewords checked and 5 cut by resets. ``out_valid``, ``busy`` and
+       ``out_status`` low in reset, no ``busy`` or ``out_valid`` after it
+       without a first row.
+
+The three runs pass on the RTL from zero, all-ones and random start states.
+With the bench, the engine's control draw is 16 of 20. The lost resets of
+``load_q`` and ``unload_m`` and ``cfg_write_q`` stuck at 1 are caught by the
+resets run. Four survive:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Engine mutant
+     - Why the engine ports cannot show it
+   * - Enable of bank 0 stuck at 1, ``read_q`` stuck at 1
+     - The extra reads repeat the address of the last read with no write
+       between, so only the macro pins change.
+   * - ``load_last_q`` stuck at 1 in the load of ``framing_flag``
+     - Only rows sent against the dispatch rule (a first row within 5
+       edges of the end of unload) would show it.
+   * - The unload test stuck at 1 in the load of ``status_hold``
+     - Shown only by a configuration write exactly 3 edges after ``busy``
+       falls. The interface gives no minimum for that delay, so the bench
+       writes at 5 edges, as the dispatcher does.
+
+The bench does not catch ``busy`` falling one edge late, and its upper bound
+on busy time (256 x (N + 2) + 3 cycles) was never seen to fail. The lost reset
+of ``unload_m`` is caught only by the one-cycle reset, since the interface
+gives ``rst_n`` no minimum length.
+
 Four-state reset check
 ----------------------
 

@@ -83,6 +83,7 @@ export LDPC_SCAN_HOLD_MARGIN = 2
 export SKIP_REPORT_METRICS = 1
 
 # routing and final report
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_post.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # M8 and M9 have no resistance in the platform, which stops the drop analysis
 # of the final report (PSM-0021).
