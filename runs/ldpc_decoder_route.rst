@@ -76,6 +76,110 @@ the scan output buffers of the new stitch scripts, and routed:
 The other checks' verdicts are in ``runs/reports/ldpc_decoder_signoff.txt``.
 The layout is ``runs/pictures/ldpc_decoder_final.png``.
 
+Runs decoder 6a, 6 and 7: the RTL of afcab35 on the engine of run engine 9
+---------------------------------------------------------------------------
+
+The top was synthesized (30,249 cells) and placed on views written after the
+engine's tree (setup +87.0 ps at placement, scan chains of 4,397 ``clk`` and
+1,401 ``apb_clk`` flops). Three runs share that placement:
+
+* Decoder 6a (variant ``base``): the tree and the repairs on the views after
+  the engine's tree, to test the new tree settings while the engine was
+  routed. Finished on the routed engine's views.
+* Decoder 6 (variant ``d6``): the tree on the routed engine's views (engine
+  9), whose minimum clock tree path is 9.4 ps (SS) and 7.5 ps (FF) shorter.
+* Decoder 7 (variant ``d7``): the tree of decoder 6, then global routing with
+  ``grt_post.tcl``, which reads the SDC again on global-route parasitics and
+  repairs hold once more.
+
+Each engine ``clk`` pin now has a leaf buffer of its own, ``scan_en`` is free
+in the flow, and the top's M7 straps stand in pairs over the engines' centre
+lines. On 6 to 8 threads, the tree took 2 minutes, global routing 12 to 16
+and detailed routing 1 h 15 min to 1 h 37 min (13,300 to 13,750 violations
+after the first pass, 0 at the end). Global routing had no overflow (13.4% of
+the M2 to M7 resources, 447 mm).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Hold buffers (tree, global route)
+     - Final setup, SS (ps)
+     - Final hold, SS / FF (ps)
+     - Worst paths
+   * - decoder 6a
+     - 5,213, 2,677
+     - +7.1
+     - -8.9 / -18.9
+     - hold from ``sr_data`` into ``u_framer.port_data``
+   * - decoder 6
+     - 4,537, 3,190
+     - -65.5
+     - -15.9 / -8.3
+     - setup from ``pl_ready`` to the payload clock gate
+   * - decoder 7
+     - 4,537, 3,203
+     - -1.6
+     - -13.0 / -8.7
+     - hold on shift paths (``QN`` to ``SI``) in the collector; setup from
+       ``pl_ready``
+
+Figures are from the flow's final report after the ECO (threshold swaps,
+``flow/scripts/eco.tcl``), which read the SDC again on the final SPEF.
+
+The stream ports are timed against the register nearest the mean clock
+arrival (``at_mean_arrival``). The SDC written after the tree names the
+register chosen on placement estimates, and global routing repaired to it. In
+decoder 6a that register (``u_core_counters.codewords_in[20]``) was clocked
+at 291.6 ps at FF in the final layout, 20.9 ps after the register that the
+final SDC chooses (270.7 ps), so the stream inputs lost 21 ps of hold. In
+decoder 6 the same shift cost the ``pl_ready`` path to the payload clock gate
+95 ps of setup between global routing (+16.5 ps) and the final report. With
+``grt_post.tcl`` (decoder 7) that path stood at +32.9 ps after global routing
+and -13.9 ps on the final SPEF before the ECO, so global-route parasitics
+alone do not settle the reference either.
+
+The shift paths are repaired to ``LDPC_SCAN_HOLD_MARGIN`` (2 ps), and the
+routing took up to 10 ps from them. Sign-off times them in ``func`` too, since
+the scan flop's ``SI`` arc is not cut by the case on ``scan_en``. The next top
+run needs the shift paths at the functional margin of 10 ps and a setup
+margin on the stream ports.
+
+``signoff run signoff/ldpc_decoder.toml -D variant=base`` (decoder 6a, every
+check): SIGNOFF FAIL, 21 checks pass. The crossings check passes on the RTL
+of afcab35 (its pending row was removed).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Finding (decoder 6a)
+     - Cause
+   * - slack
+     - setup -32.6 ps (``pl_ready`` to the payload clock gate), hold -8.9 ps
+       (SS) and -11.8 ps (FF), 45 to 55 endpoints
+     - the port references above; engine outputs into the return taps on the
+       views after the tree
+   * - electrical
+     - 31 pins over the slew limit at SS, worst ``_52005_/A`` 777 ps and the
+       ``test_mode`` port 406 ps
+     - ``test_mode`` is held by case analysis in the flow's SDC, so repair
+       leaves its net unbuffered, as it did ``scan_en``
+   * - clocks
+     - clock slew 62.5 ps against 60 ps at TT on two ``u_list_gen`` registers
+     - a leaf of the gated list-generator tree; the flow repairs clock slew
+       only at SS and FF
+   * - drc
+     - 3,602 markers of M4.W.3 (vertical M4 width an even multiple of the
+       minimum) at y = 127.10 um, over the north edge of ``u_engine_2`` and
+       ``u_engine_4``, on top-level shapes
+     - the top's wires where they reach the engines' pins; not analysed
+       further in this pass
+   * - power, ir, levels
+     - not run: each needs the engine's sign-off report, which was missing
+       while the engine's sign-off was run again
+     - run again on decoder 7
+
 Flat timing
 -----------
 

@@ -144,8 +144,58 @@ the last column give the cause and the reports.
      - 0
      - die 584.3 x 292.1 um, 38,364 cells
      - ldpc_decoder_route
+   * - engine 8
+     - 97f5046, M5 straps 0.216 um, new feed points (variant fp4)
+     - GDS, ECO, full sign-off
+     - +2.2 (sign-off)
+     - 0
+     - +6.8 (sign-off)
+     - 0
+     - 0
+     - die 138.24 x 129.6 um
+     - ldpc_engine_route
+   * - engine 9
+     - afcab35 (engine RTL of 97f5046), clean rebuild with ``make engine-all``
+     - GDS, ECO, full sign-off
+     - +1.8 (sign-off)
+     - 0
+     - +5.6 (sign-off)
+     - 0 (21.5% used)
+     - 0
+     - die 138.24 x 129.6 um, 56.5%, 51,679 cells
+     - ldpc_engine_route
+   * - decoder 6a (trial)
+     - afcab35, tree on the views after the tree of engine 9
+     - GDS, ECO, full sign-off
+     - +7.1 (SS, extracted)
+     - 0
+     - -8.9 (SS), -18.9 (FF)
+     - 0 (13.4% used)
+     - 0
+     - die 584.3 x 292.1 um, 39,835 cells
+     - ldpc_decoder_route
+   * - decoder 6
+     - afcab35 on the views of engine 9
+     - GDS, ECO
+     - -65.5 (SS, extracted)
+     - -432.6
+     - -15.9 (SS), -8.3 (FF)
+     - 0 (13.4% used)
+     - 0
+     - die 584.3 x 292.1 um, 39,666 cells
+     - ldpc_decoder_route
+   * - decoder 7
+     - afcab35 on the views of engine 9, port budgets read again after global routing
+     - GDS, ECO, sign-off without drc
+     - -1.6 (SS, extracted)
+     - -1.9
+     - -13.0 (SS), -8.7 (FF)
+     - 0 (13.4% used)
+     - 0
+     - die 584.3 x 292.1 um, 39,679 cells
+     - ldpc_decoder_route
 
-Figures of engines 6 and 7 and decoder 5 are with extracted parasitics and
+Figures of engines 6 to 9 and decoders 5 to 7 are with extracted parasitics and
 propagated clocks; the earlier rows are placement estimates. Report excerpts
 are in ``runs/reports/`` and the layout pictures in ``runs/pictures/``.
 
@@ -167,7 +217,7 @@ and from the spine that the 2:1 ratio leaves.
    * - ``ldpc_engine``
      - 138.24 x 129.6 (core 133.92 x 125.28)
      - 17,916
-     - 52.8% placed, 56.6% final (engine 7)
+     - 52.8% placed, 56.5% final (engine 9)
    * - ``ldpc_decoder``
      - 584.28 x 292.14 (columns at 148.608 um, spine 32.94 um)
      - 170,691

@@ -17,84 +17,80 @@ hardened engine.
 
 The block is **not signed off**. Both levels are routed to GDS with no
 detailed-routing violation. The engine passes every sign-off check but the
-static IR drop and the engine-level control draw of the mutants. The top
-misses setup and hold on its final views, its IR drop, the buffering of
-`scan_en` and two clock crossings; flat timing is not met. The RTL is frozen
-at commit 97f5046, and the crossings report asks for its first change.
+control draw of the mutants, which its own bench (an extra bench, which does
+not count at a release) brings to 16 of 20. The top meets setup but misses
+hold by up to 13 ps on scan shift paths, leaves the `test_mode` net
+unbuffered, and has M4 width markers over the engines' north pin rows in the
+one run that went through the deck. Its IR drop, the levels check and flat
+timing on the current layout are still to be run. The RTL is frozen at
+commit 97f5046 with one change since (afcab35, from the crossings report).
 
 ## Targets
 
-The sign-off verdicts: `ldpc_engine` SIGNOFF FAIL with 25 checks passed,
-ir failed and the control mutants open; `ldpc_decoder` SIGNOFF FAIL with 23
-passed and structure (listed since), crossings, ir, slack, electrical and
-levels failed. The own checks are in `runs/reports/own_checks.txt`. `make
-signoff` has not yet been run in one piece from a clean checkout: the runs
-below were made stage by stage with the same targets and scripts, in build
-variants of their own (`fp2`, `fp3`).
-
-The engine figures are from run engine 7 (`signoff run signoff/ldpc_engine.toml
--D variant=fp3`, on the RTL of 97f5046 and the flow of d0d1d8a); the top's from
-run decoder 5 (`signoff run signoff/ldpc_decoder.toml -D engine_variant=fp3`,
-same RTL, on the engine views of run engine 7). `runs/runs.rst` lists the runs. The table stands for commit eec77cd; the top's
-`[[allow]]` and `[[crossing]]` lists were added after its run, and the
-`--only structure,crossings` run that followed is recorded in
-`runs/ldpc_decoder_route.rst`.
+The engine figures are from run engine 9 (`make engine-all`, then
+`signoff run signoff/ldpc_engine.toml --record`, SIGNOFF OPEN with 26 checks
+passed and the control mutants open, before the engine's bench was added).
+The top's are from run decoder 7 (variant `d7`, on the views of engine 9:
+`signoff run signoff/ldpc_decoder.toml -D variant=d7` without drc, 23 checks
+passed) and, for drc, from run decoder 6a. `runs/runs.rst` lists the runs and
+`runs/reports/own_checks.txt` the own checks. `make signoff` has not yet been
+run in one piece: the engine was built with its targets from a clean start,
+and the top with the same targets in build variants. The table stands for
+the commit that adds it.
 
 | Target | Measured | Run | State |
 | --- | --- | --- | --- |
-| Core clock 900 MHz at SS 0.63 V 100 C | engine setup +6.9 ps, hold +6.2 ps (all corners and modes); top setup -7.5 ps, hold -41.3 ps (SS) and -35.9 ps (FF) in the sign-off run (the flow's own report: setup -25.9 ps) | engine 7, decoder 5 | engine met, top missed |
-| APB 100 MHz | every missed top path is on `clk` | decoder 5 | met |
-| Scan shift 100 MHz | engine shift mode met at every corner; top shift hold as in func (-41.3 ps), `scan_en` unbuffered | engine 7, decoder 5 | engine met, top missed |
-| Uncertainty 35/8 ps, OCV 5%, macros 10% | `sdc` check passes at both levels | engine 7, decoder 5 | met |
-| Clock-domain crossings | engine none; top all listed but the core idle flag and LOADER_BUSY, which are combined in logic ahead of their synchronizers | decoder 5 | top missed |
-| Port budgets (445/500 ps streams, 5 ns APB) | `sdc` and `constrained` pass | engine 7, decoder 5 | met in the SDC |
-| Full scan, every chain shifts | engine 2 chains (2,308 and 2,307 flops), top 18 chains over 42,716 flops, SCAN PASS on the final netlists | `scripts/scan_shift_sim.sh` | met |
-| No unknown control output after reset | RESET_X PASS on the RTL and on the final netlists | `scripts/reset_x_sim.sh` | met |
+| Core clock 900 MHz at SS 0.63 V 100 C | engine setup +1.8 ps, hold +5.6 ps (all corners and modes); top setup met, hold -13.0 ps (SS), -6.1 ps (TT), -7.2 ps (FF) on scan shift paths | engine 9, decoder 7 | engine met, top missed |
+| APB 100 MHz | every missed top path is on `clk` | decoder 7 | met |
+| Scan shift 100 MHz | engine met; top shift paths miss hold as above | engine 9, decoder 7 | top missed |
+| Uncertainty 35/8 ps, OCV 5%, macros 10% | `sdc` check passes at both levels | engine 9, decoder 6a | met |
+| Clock-domain crossings | every crossing listed and synchronized at both levels | engine 9, decoder 7 | met |
+| Port budgets (445/500 ps streams, 5 ns APB) | `sdc` and `constrained` pass | engine 9, decoder 6a | met in the SDC |
+| Full scan, every chain shifts | engine 2 chains (2,308 and 2,307 flops), top 18 chains; SCAN PASS on the final netlists | `scripts/scan_shift_sim.sh`, engine 9, decoder 7 | met |
+| No unknown control output after reset | RESET_X PASS on the RTL and on the final netlists | `scripts/reset_x_sim.sh`, decoder 7 | met |
 | Flip commits within 7 cycles | 5 cycles, 5,221 flips | `scripts/commit_bound.sh` | met |
-| Flat timing of the top with eight engines | setup -73.9 ps, hold -36.9 ps (SS) and -32.3 ps (FF); top registers 86 ps after the engines' | `scripts/flat_timing.sh` | missed |
-| Block 2:1 | 584.28 x 292.14 um | decoder 5 | met |
-| Streams north, APB and clocks south, on M7 | pin order and sides checked on the final top | `scripts/check_layout_targets.py` | met |
-| Engine utilization 53%, aspect 1:1 to 1:1.6 | 52.8% placed, 56.6% final; 138.24 x 129.6 um (1:1.07) | engine 7 | met |
-| Channels at most 12 um | 10.368 um | decoder 5 | met |
-| Engines M1 to M6, top to M7, M8 and M9 power | routed so, DRC clean on the sampled windows | engine 7, decoder 5 | met |
-| SLVT at most 32% | 0% at both levels | engine 7, decoder 5 | met |
-| Static IR drop 1.5% per level, 3% per rail | engine 1.84% VDD, 1.82% VSS at the decision memory; top 3.82% VDD, 4.51% VSS; sum 5.66% and 6.33% | engine 7, decoder 5, `scripts/check_block_targets.py` | missed at both levels |
-| 40 macros, no fakeram_256x128 | 8 engines x (4 + 1) | `scripts/check_block_targets.py` | met |
+| Flat timing of the top with eight engines | not yet run on decoder 7 (decoder 5: setup -73.9 ps, hold -36.9 ps) | `scripts/flat_timing.sh` | open |
+| Block 2:1 | 584.28 x 292.14 um | decoder 7 | met |
+| Streams north, APB and clocks south, on M7 | pin order and sides checked on the final top | `scripts/check_layout_targets.py`, decoder 7 | met |
+| Engine utilization 53%, aspect 1:1 to 1:1.6 | 52.8% placed, 56.5% final; 138.24 x 129.6 um (1:1.07) | engine 9 | met |
+| Channels at most 12 um | 10.368 um | decoder 7 | met |
+| Engines M1 to M6, top to M7, M8 and M9 power | engine DRC clean on the sampled windows; top 3,602 M4.W.3 markers | engine 9, decoder 6a | top missed |
+| SLVT at most 32% | 0% at both levels | engine 9, decoder 7 | met |
+| Static IR drop 1.5% per level, 3% per rail | engine passes (run engine 8: 1.26% VDD, 1.28% VSS); top not yet run on the new grid (trial on the floorplan: 0.59% VDD, 1.03% VSS) | engine 9 | top open |
+| 40 macros, no fakeram_256x128 | 8 engines x (4 + 1) | `scripts/check_block_targets.py`, decoder 5 | met |
 | One codeword every 256 cycles (six iterations or fewer) | 256.00 cycles | bench workload | met |
 | 2,048 cycles an iteration over the lanes | 256 x 8 = 2,048 | bench workload | met |
 | Mean of six iterations | 274.3 cycles a codeword | bench mean_six | known limitation of in-order return |
-| Cells: 24,000 an engine, 15,000 at the top, 207,000 in all | engine 44,373 synthesized, 51,791 final; top 38,364 final; 452,692 in all (without taps, fill and decap) | engine 7, decoder 5 | over the plan; `size` passes at both levels |
-| Testbench (twelve runs), gate-level runs | 12 of 12 at both levels; gatesim 24 of 24 at both levels | engine 7, decoder 5 | met |
-| Coverage | lines and branches 100% at both levels | CI | met |
-| Mutants | top 28 of 30, control 18 of 20; engine 28 of 30, control 13 of 20 (65%) | engine 7 | engine control draw open |
+| Cells: 24,000 an engine, 15,000 at the top, 207,000 in all | engine 44,373 synthesized, 51,679 final; top 39,679 final; 453,111 in all (without taps, fill and decap) | engine 9, decoder 7 | over the plan; `size` passes at both levels |
+| Testbench, gate-level runs | top 16 of 16 bench items, engine gatesim 24 of 24 | engine 9, decoder 7 | met |
+| Coverage | lines and branches 100% at both levels | CI, decoder 7 | met |
+| Mutants | top 28 of 30, control 18 of 20; engine 28 of 30, control 13 of 20 by the block bench and 16 of 20 with the engine's bench | engine 9 | engine control open at a release |
 
 ## Open
 
 The open items with their figures are in `signoff/pending`. In short:
 
-- The top misses setup and hold with the engine views of its final run. Its
-  clock tree was balanced against views written from the engine after its
-  clock tree, whose insertion delay was about 35 ps above the routed engine's,
-  and threshold swaps recovered only 10 ps of hold. The next top run builds its
-  tree on the routed engine's views (`runs/ldpc_decoder_route.rst`).
-- Flat timing of the top with all eight engines fails hold across the engine
-  boundary, for the same cause.
-- The engine's static drop is 1.84% at the decision memory, over the 1.5%
-  share of an engine.
-- The top's static drop is 3.82% (VDD) and 4.51% (VSS) with its grid fed
-  along every M9 strap.
-- `scan_en` reaches 5,916 scan enable pins unbuffered at the top, since the
-  flow's SDC holds it by case analysis; `scan_in[17]` has no port buffer.
-- The core idle flag and LOADER_BUSY are combined in logic ahead of their
-  synchronizers; a register after the logic is the first RTL change that a
-  report asks for after the freeze.
-- The engine-level control draw of the mutants is 13 of 20; the survivors
-  need engine inputs that the top never drives.
-- Synthesis merged the four column reset taps into one register that drives
-  all eight engines; the register count on the reset path holds.
-- The engine's hold repair in the flow left 2.5 ps; the ECO stage
-  (`flow/scripts/eco.tcl`) closes such misses by threshold swaps, since an
-  ECO with new buffers restarted the detailed router on the whole engine.
+- The top misses hold by up to 13 ps on scan shift paths in the collector.
+  The flow repairs shift paths to 2 ps, and routing took up to 15 ps from
+  them; the next run repairs them to the functional 10 ps.
+- The stream ports are timed against the register nearest the mean clock
+  arrival, and the register chosen after the tree drifted from the routed
+  mean by 21 ps (decoder 6a) and moved the `pl_ready` path by up to 95 ps
+  (decoder 6). Reading the SDC again after global routing (decoder 7) met
+  setup in sign-off, but the flow's own report still read -13.9 ps before the
+  ECO; a setup margin on the stream ports is the next change.
+- `test_mode` is held by case analysis in the flow's SDC, so its net is not
+  buffered (725 ps slew at SS).
+- The top's DRC (decoder 6a) shows 3,602 M4.W.3 markers on top-level shapes
+  over the engines' north pin rows; not analysed.
+- The top's IR drop, its levels check and flat timing have not been run on
+  decoder 7.
+- The engine's control draw of the mutants is 13 of 20 at a release; the
+  four survivors of both benches are explained in the verification document.
+- The top's tree builder meets the engines' insertion delay with chains of
+  delay buffers ahead of the register tree, so the top's registers are
+  clocked late and the clock gates early, which makes the input budgets into
+  clock gates tight.
 
 ## Tools
 
