@@ -21,8 +21,9 @@ control draw of the mutants, which its own bench (an extra bench, which does
 not count at a release) brings to 16 of 20. The top meets setup but misses
 hold by up to 13 ps on scan shift paths, leaves the `test_mode` net
 unbuffered, and has M4 width markers over the engines' north pin rows in the
-one run that went through the deck. Its IR drop, the levels check and flat
-timing on the current layout are still to be run. The RTL is frozen at
+one run that went through the deck. Flat timing
+fails on the same shift paths. Its IR drop and the levels check on the
+current layout are still to be run. The RTL is frozen at
 commit 97f5046 with one change since (afcab35, from the crossings report).
 
 ## Targets
@@ -49,7 +50,7 @@ the commit that adds it.
 | Full scan, every chain shifts | engine 2 chains (2,308 and 2,307 flops), top 18 chains; SCAN PASS on the final netlists | `scripts/scan_shift_sim.sh`, engine 9, decoder 7 | met |
 | No unknown control output after reset | RESET_X PASS on the RTL and on the final netlists | `scripts/reset_x_sim.sh`, decoder 7 | met |
 | Flip commits within 7 cycles | 5 cycles, 5,221 flips | `scripts/commit_bound.sh` | met |
-| Flat timing of the top with eight engines | not yet run on decoder 7 (decoder 5: setup -73.9 ps, hold -36.9 ps) | `scripts/flat_timing.sh` | open |
+| Flat timing of the top with eight engines | setup +1.8 ps; hold -13.0 ps (slow) and -7.2 ps (fast) on the top's shift paths, none across the engine boundary; top registers within 2 ps of the engines' mean arrival | `scripts/flat_timing.sh`, engine 9, decoder 7 | missed |
 | Block 2:1 | 584.28 x 292.14 um | decoder 7 | met |
 | Streams north, APB and clocks south, on M7 | pin order and sides checked on the final top | `scripts/check_layout_targets.py`, decoder 7 | met |
 | Engine utilization 53%, aspect 1:1 to 1:1.6 | 52.8% placed, 56.5% final; 138.24 x 129.6 um (1:1.07) | engine 9 | met |
@@ -83,8 +84,8 @@ The open items with their figures are in `signoff/pending`. In short:
   buffered (725 ps slew at SS).
 - The top's DRC (decoder 6a) shows 3,602 M4.W.3 markers on top-level shapes
   over the engines' north pin rows; not analysed.
-- The top's IR drop, its levels check and flat timing have not been run on
-  decoder 7.
+- The top's IR drop and its levels check have not been run on decoder 7.
+  Flat timing fails only on the shift paths above.
 - The engine's control draw of the mutants is 13 of 20 at a release; the
   four survivors of both benches are explained in the verification document.
 - The top's tree builder meets the engines' insertion delay with chains of
