@@ -180,8 +180,32 @@ of afcab35 (its pending row was removed).
        while the engine's sign-off was run again
      - run again on decoder 7
 
+``signoff run signoff/ldpc_decoder.toml -D variant=d7`` (decoder 7, every
+check but drc, in ``build/signoff_top_d7``): setup passes at every corner and
+mode. Open or failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Finding (decoder 7)
+   * - slack
+     - hold -13.0 ps (SS), -6.1 ps (TT), -7.2 ps (FF) at 97, 35 and 27
+       endpoints, all shift paths into ``SI`` in the collector
+   * - electrical
+     - 37 pins over the slew limit at SS, worst the ``test_mode`` inverter's
+       input (725 ps) and the ``test_mode`` port (395 ps)
+   * - clocks
+     - clock slew 71.4 ps against 60 ps at TT on 10 list-generator registers
+   * - power, ir, levels
+     - not judged: the engine's sign-off report was being rewritten
+
 Flat timing
 -----------
 
 ``scripts/flat_timing.sh`` on the sign-off runs' netlists and SPEFs of both
-levels: see ``runs/reports/ldpc_decoder_flat_timing.txt``.
+levels: see ``runs/reports/ldpc_decoder_flat_timing.txt``. On engine 9 and
+decoder 7, setup is met (+1.8 ps, inside the engines) and hold misses
+-13.0 ps (slow) and -7.2 ps (fast) on the same shift paths as the top's own
+sign-off. The top's registers are clocked within 2 ps of the engines' mean
+at slow (514.7 against 512.8 ps), where decoder 5 had them 86 ps late.

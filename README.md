@@ -82,6 +82,8 @@ The open items with their figures are in `signoff/pending`. In short:
   ECO; a setup margin on the stream ports is the next change.
 - `test_mode` is held by case analysis in the flow's SDC, so its net is not
   buffered (725 ps slew at SS).
+- Clock slew at TT is 71.4 ps on 10 register clock pins of the list
+  generator against 60 ps; the flow repairs clock slew at SS and FF only.
 - The top's DRC (decoder 6a) shows 3,602 M4.W.3 markers on top-level shapes
   over the engines' north pin rows; not analysed.
 - The top's IR drop and its levels check have not been run on decoder 7.
