@@ -32,8 +32,10 @@ The engine figures are from run engine 9 (`make engine-all`, then
 `signoff run signoff/ldpc_engine.toml --record`, SIGNOFF OPEN with 26 checks
 passed and the control mutants open, before the engine's bench was added).
 The top's are from run decoder 7 (variant `d7`, on the views of engine 9:
-`signoff run signoff/ldpc_decoder.toml -D variant=d7` without drc, 23 checks
-passed) and, for drc, from run decoder 6a. `runs/runs.rst` lists the runs and
+`signoff run signoff/ldpc_decoder.toml -D variant=d7` without drc, corners,
+parasitics and record: SIGNOFF FAIL with 20 checks passed, failed power and
+clocks, open ir, slack, electrical and levels, where power, ir and levels
+could not read the engine's report) and, for drc, from run decoder 6a. `runs/runs.rst` lists the runs and
 `runs/reports/own_checks.txt` the own checks. `make signoff` has not yet been
 run in one piece: the engine was built with its targets from a clean start,
 and the top with the same targets in build variants. The table stands for
@@ -41,7 +43,7 @@ the commit that adds it.
 
 | Target | Measured | Run | State |
 | --- | --- | --- | --- |
-| Core clock 900 MHz at SS 0.63 V 100 C | engine setup +1.8 ps, hold +5.6 ps (all corners and modes); top setup met, hold -13.0 ps (SS), -6.1 ps (TT), -7.2 ps (FF) on scan shift paths | engine 9, decoder 7 | engine met, top missed |
+| Core clock 900 MHz at SS 0.63 V 100 C | engine setup +1.8 ps, hold +5.6 ps (all corners and modes); top setup +30.9 ps, hold -13.0 ps (SS), -6.1 ps (TT), -7.2 ps (FF) on scan shift paths | engine 9, decoder 7 | engine met, top missed |
 | APB 100 MHz | every missed top path is on `clk` | decoder 7 | met |
 | Scan shift 100 MHz | engine met; top shift paths miss hold as above | engine 9, decoder 7 | top missed |
 | Uncertainty 35/8 ps, OCV 5%, macros 10% | `sdc` check passes at both levels | engine 9, decoder 6a | met |
