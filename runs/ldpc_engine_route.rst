@@ -262,3 +262,10 @@ does not count at a release.
 
 The layout is ``runs/pictures/ldpc_engine_final.png``; the worst setup path
 is in ``runs/reports/ldpc_engine_final_worst_setup.txt``.
+
+The same sign-off with the engine's bench listed as an ``[[extra_bench]]``
+(``signoff run signoff/ldpc_engine.toml -j 4 --record``, after the control
+mutants row was removed from ``signoff/pending``): SIGNOFF PASS, 27 checks.
+The control draw is 16 of 20 with both benches and 65% by the block bench
+alone, which binds at a release
+(``runs/reports/ldpc_engine_signoff.txt``).

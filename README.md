@@ -16,30 +16,30 @@ hardened engine.
 ![ldpc_decoder routed](runs/pictures/ldpc_decoder_small.png)
 
 The block is **not signed off**. Both levels are routed to GDS with no
-detailed-routing violation. The engine passes every sign-off check but the
-control draw of the mutants, which its own bench (an extra bench, which does
-not count at a release) brings to 16 of 20. The top meets setup but misses
-hold by up to 13 ps on scan shift paths, leaves the `test_mode` net
-unbuffered, and has M4 width markers over the engines' north pin rows in the
-one run that went through the deck. Flat timing
-fails on the same shift paths. Its IR drop and the levels check on the
-current layout are still to be run. The RTL is frozen at
-commit 97f5046 with one change since (afcab35, from the crossings report).
+detailed-routing violation. The engine is SIGNOFF PASS (run engine 9, with
+its own bench as an extra bench; at a release, where only the block bench
+counts, its control mutants are 13 of 20 and stay open). The top meets setup
+but misses hold by up to 13 ps on scan shift paths, leaves the `test_mode`
+net unbuffered, misses the clock slew limit at TT on 10 pins, and has M4
+width markers over the engines' north pin rows in the one run that went
+through the deck. Flat timing fails on the same shift paths. The RTL is
+frozen at commit 97f5046 with one change since (afcab35, from the crossings
+report).
 
 ## Targets
 
 The engine figures are from run engine 9 (`make engine-all`, then
-`signoff run signoff/ldpc_engine.toml --record`, SIGNOFF OPEN with 26 checks
-passed and the control mutants open, before the engine's bench was added).
-The top's are from run decoder 7 (variant `d7`, on the views of engine 9:
-`signoff run signoff/ldpc_decoder.toml -D variant=d7` without drc, corners,
-parasitics and record: SIGNOFF FAIL with 20 checks passed, failed power and
-clocks, open ir, slack, electrical and levels, where power, ir and levels
-could not read the engine's report) and, for drc, from run decoder 6a. `runs/runs.rst` lists the runs and
-`runs/reports/own_checks.txt` the own checks. `make signoff` has not yet been
-run in one piece: the engine was built with its targets from a clean start,
-and the top with the same targets in build variants. The table stands for
-the commit that adds it.
+`signoff run signoff/ldpc_engine.toml --record`: SIGNOFF PASS with 27 checks
+passed). The top's are from run decoder 7 (variant `d7`, on the views of
+engine 9): `signoff run signoff/ldpc_decoder.toml -D variant=d7` without drc,
+corners, parasitics and record gave SIGNOFF FAIL with 20 checks passed,
+failed clocks, open slack and electrical; power, ir and levels could not read
+the engine's report there and were run again on their own
+(`build/signoff_top_d7_ir`). Drc is from run decoder 6a. `runs/runs.rst`
+lists the runs and `runs/reports/own_checks.txt` the own checks. `make
+signoff` has not yet been run in one piece: the engine was built with its
+targets from a clean start, and the top with the same targets in build
+variants. The table stands for the commit that adds it.
 
 | Target | Measured | Run | State |
 | --- | --- | --- | --- |
@@ -67,7 +67,7 @@ the commit that adds it.
 | Cells: 24,000 an engine, 15,000 at the top, 207,000 in all | engine 44,373 synthesized, 51,679 final; top 39,679 final; 453,111 in all (without taps, fill and decap) | engine 9, decoder 7 | over the plan; `size` passes at both levels |
 | Testbench, gate-level runs | top 16 of 16 bench items, engine gatesim 24 of 24 | engine 9, decoder 7 | met |
 | Coverage | lines and branches 100% at both levels | CI, decoder 7 | met |
-| Mutants | top 28 of 30, control 18 of 20; engine 28 of 30, control 13 of 20 by the block bench and 16 of 20 with the engine's bench | engine 9 | engine control open at a release |
+| Mutants | top 28 of 30, control 18 of 20; engine 28 of 30, control 13 of 20 by the block bench and 16 of 20 with the engine's bench | engine 9 | engine passes; control open at a release |
 
 ## Open
 
