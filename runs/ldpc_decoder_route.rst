@@ -197,8 +197,10 @@ mode. Open or failed:
        input (725 ps) and the ``test_mode`` port (395 ps)
    * - clocks
      - clock slew 71.4 ps against 60 ps at TT on 10 list-generator registers
-   * - power, ir, levels
-     - not judged: the engine's sign-off report was being rewritten
+   * - ir
+     - VSS 4.91% (34.4 mV) at an output buffer in the spine, VDD within the
+       limit (``--only power,ir,levels``, run again once the engine's
+       report was written; power 298.4 mW and levels pass there)
 
 Flat timing
 -----------

@@ -22,7 +22,7 @@ counts, its control mutants are 13 of 20 and stay open). The top meets setup
 but misses hold by up to 13 ps on scan shift paths, leaves the `test_mode`
 net unbuffered, misses the clock slew limit at TT on 10 pins, and has M4
 width markers over the engines' north pin rows in the one run that went
-through the deck. Flat timing fails on the same shift paths. The RTL is
+through the deck, and its VSS drop is 4.91%. Flat timing fails on the same shift paths. The RTL is
 frozen at commit 97f5046 with one change since (afcab35, from the crossings
 report).
 
@@ -59,7 +59,7 @@ variants. The table stands for the commit that adds it.
 | Channels at most 12 um | 10.368 um | decoder 7 | met |
 | Engines M1 to M6, top to M7, M8 and M9 power | engine DRC clean on the sampled windows; top 3,602 M4.W.3 markers | engine 9, decoder 6a | top missed |
 | SLVT at most 32% | 0% at both levels | engine 9, decoder 7 | met |
-| Static IR drop 1.5% per level, 3% per rail | engine passes (run engine 8: 1.26% VDD, 1.28% VSS); top not yet run on the new grid (trial on the floorplan: 0.59% VDD, 1.03% VSS) | engine 9 | top open |
+| Static IR drop 1.5% per level, 3% per rail | engine passes; top VDD passes, VSS 4.91% at an output buffer in the spine; split drop 1.86% VDD, 6.19% VSS | engine 9, decoder 7, `scripts/check_block_targets.py` | VSS missed |
 | 40 macros, no fakeram_256x128 | 8 engines x (4 + 1) | `scripts/check_block_targets.py`, decoder 5 | met |
 | One codeword every 256 cycles (six iterations or fewer) | 256.00 cycles | bench workload | met |
 | 2,048 cycles an iteration over the lanes | 256 x 8 = 2,048 | bench workload | met |
@@ -88,8 +88,9 @@ The open items with their figures are in `signoff/pending`. In short:
   generator against 60 ps; the flow repairs clock slew at SS and FF only.
 - The top's DRC (decoder 6a) shows 3,602 M4.W.3 markers on top-level shapes
   over the engines' north pin rows; not analysed.
-- The top's IR drop and its levels check have not been run on decoder 7.
-  Flat timing fails only on the shift paths above.
+- The top's VSS drop is 4.91% at an output buffer in the spine; VDD passes.
+  The levels check passes on engine 9 and decoder 7. Flat timing fails only
+  on the shift paths above.
 - The engine's control draw of the mutants is 13 of 20 at a release; the
   four survivors of both benches are explained in the verification document.
 - The top's tree builder meets the engines' insertion delay with chains of
