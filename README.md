@@ -38,8 +38,10 @@ the engine's report there and were run again on their own
 (`build/signoff_top_d7_ir`). Drc is from run decoder 6a. `runs/runs.rst`
 lists the runs and `runs/reports/own_checks.txt` the own checks. `make
 signoff` has not yet been run in one piece: the engine was built with its
-targets from a clean start, and the top with the same targets in build
-variants. The table stands for the commit that adds it.
+targets from a clean start at commit 7e0f71a, and the top with the same
+targets in build variants, decoder 7 with the flow of 021c81c. The sign-off
+configuration and `signoff/pending` are those of 5fb71a6 or later, and the
+table stands for the commit that adds this sentence.
 
 | Target | Measured | Run | State |
 | --- | --- | --- | --- |
