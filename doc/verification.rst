@@ -639,6 +639,27 @@ and a copy with the reset input of the collector's ``pl_last`` flop tied
 inactive fails with 450 unknown samples. An unknown clock gate enable still
 clocks its flops in simulation, since a change from 0 to X counts as an edge.
 
+DRC markers on macro pins
+-------------------------
+
+The top's design rule check reads the engine's GDS, in which the kit's
+``fakeram_256x64`` and ``fakeregfile_64x64`` cells are empty. Each engine's
+power grid lands on the macros' M4 supply pins, which are 96 nm tall in the
+kit's LEF, with vias whose M4 pads have exactly the pin's footprint. Without
+the pins the pads stand alone, and each end of a pad reads as an M4.W.3 marker
+(M4 height an even multiple of the minimum width). The engine's own check
+leaves the macros' areas out, since it recognises them as black boxes.
+
+``scripts/check_drc_macro_pins.py`` maps every marker of the rule from the
+top's ``violations.txt`` into the engine and then into the macro, through the
+placements of both DEF files, and passes only when each one lies on an M4
+supply pin of the macro's LEF. It fails on a marker elsewhere and on any input
+that it cannot read, and a list without a marker of the rule does not pass.
+``scripts/check_drc_macro_pins_cases.sh`` runs it on two lists in
+``tests/cases/drc_macro_pins``: markers on pins of one bank of ``u_engine_3``
+pass, and the same list with one marker moved 0.144 um into the gap between
+two pins fails. Both runs are part of CI.
+
 Limits
 ------
 

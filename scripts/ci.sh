@@ -81,6 +81,10 @@ python3 scripts/check_layout_targets.py --level ldpc_decoder --config flow/ldpc_
   > "$out/decoder_targets.log" 2>&1
 record decoder_targets $?
 
+# the DRC marker check on a list that must pass and one that must fail
+scripts/check_drc_macro_pins_cases.sh > "$out/drc_macro_pins_cases.log" 2>&1
+record drc_macro_pins_cases $?
+
 wait $engine_function
 record engine_function $?
 

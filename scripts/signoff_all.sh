@@ -59,6 +59,14 @@ signoff_level top_signoff signoff/ldpc_decoder.toml -j "$jobs" -D variant="$vari
   -D engine_variant="$engine_variant"
 record top_signoff $?
 
+# The top's M4.W.3 markers must all lie on the kit macros' M4 supply pins
+# inside the engines, which the top's drc does not recognise as black boxes.
+python3 scripts/check_drc_macro_pins.py --violations build/signoff/ldpc_decoder/drc/violations.txt \
+  --top-def "$top/6_final.def" --engine-def "$engine/6_final.def" \
+  --lef build/platform/asap7/lef/fakeram_256x64.lef --lef build/platform/asap7/lef/fakeregfile_64x64.lef \
+  > "$out/drc_macro_pins.log" 2>&1
+record drc_macro_pins $?
+
 # the engine's feed points against the top's grid
 make --no-print-directory engine-sources NUM_CORES=1 > "$out/engine_sources.log" 2>&1
 record engine_sources $?

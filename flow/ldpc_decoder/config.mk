@@ -79,7 +79,8 @@ export LDPC_OWN_CLOCK_BUFFER_MASTERS = ldpc_engine
 # Routing took up to 5 ps of hold at the top in run decoder 5, and flat
 # timing reads hold a few picoseconds worse than the views.
 export HOLD_SLACK_MARGIN = 10
-export LDPC_SCAN_HOLD_MARGIN = 2
+# Repaired to 2 ps, the shift paths lost up to 15 ps in routing (run decoder 7).
+export LDPC_SCAN_HOLD_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
 
 # routing and final report

@@ -139,19 +139,8 @@ set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
-# With scan_en free, every shift path (a flop's QN into the next flop's SI)
-# is timed in func. Repaired to the functional hold margin, the top's 5,800
-# shift paths ran the repair out of buffers (RSZ-0060), so they are repaired
-# after the rest, to LDPC_SCAN_HOLD_MARGIN alone.
-if {[info exists ::env(LDPC_SCAN_HOLD_MARGIN)]} {
-  set scan_inputs [get_pins */SI]
-  set_false_path -hold -to $scan_inputs
-  repair_timing_helper
-  unset_path_exceptions -hold -to $scan_inputs
-  repair_timing -hold -hold_margin $::env(LDPC_SCAN_HOLD_MARGIN)
-} else {
-  repair_timing_helper
-}
+source $::env(PROJECT_DIR)/flow/scripts/repair_timing_scan.tcl
+ldpc_repair_timing
 detailed_placement
 check_placement -verbose
 report_worst_slack -max

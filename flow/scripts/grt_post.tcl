@@ -10,15 +10,8 @@ estimate_parasitics -global_routing
 report_worst_slack -min
 
 global_route -start_incremental
-if {[info exists ::env(LDPC_SCAN_HOLD_MARGIN)]} {
-  set scan_inputs [get_pins */SI]
-  set_false_path -hold -to $scan_inputs
-  repair_timing_helper
-  unset_path_exceptions -hold -to $scan_inputs
-  repair_timing -hold -hold_margin $::env(LDPC_SCAN_HOLD_MARGIN)
-} else {
-  repair_timing_helper
-}
+source $::env(PROJECT_DIR)/flow/scripts/repair_timing_scan.tcl
+ldpc_repair_timing
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

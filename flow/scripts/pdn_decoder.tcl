@@ -45,6 +45,10 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # engine landings
 # The engine supply pins are its M6 straps. Every M7 strap that crosses an
 # engine drops onto each strap of its net.
+# The spine's M5 straps stop short of this halo. With the rows' halo of
+# 1.08 um they ended 0.5 um inside the spine, the VSS rails on its north and
+# south edges had no via to M5, and the drop on them reached 4.91% (run
+# decoder 7). Half the rows' halo leaves room for the edge rails' vias.
 define_pdn_grid -name engines -voltage_domains CORE -macro -cells ldpc_engine \
-  -halo [lrepeat 4 $::env(MACRO_ROWS_HALO_Y)]
+  -halo [lrepeat 4 [expr {$::env(MACRO_ROWS_HALO_Y) / 2}]]
 add_pdn_connect -grid engines -layers {M6 M7} -cut_pitch 0.078

@@ -1,14 +1,14 @@
 set clk_period 1111
 
 # test controls
-# Scan shift and the reset synchronizer bypass are off in operation. The
-# flow's own constraints (ldpc_decoder_flow.sdc) leave scan_en free, bounded
-# below, so that the flow buffers its net.
-if {![info exists ldpc_flow_scan_en_free]} {
+# Scan shift and the reset synchronizer bypass are off in operation, and
+# test_mode low selects the synchronized resets. The flow's own constraints
+# (ldpc_decoder_flow.sdc) leave both ports free, bounded below, so that the
+# flow buffers their nets.
+if {![info exists ldpc_flow_test_ports_free]} {
   set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
 }
-# test_mode low selects the synchronized resets
-set_case_analysis 0 [get_ports test_mode]
 
 # The flow reads a copy of this file from its results folder, so it names the
 # folder of the shared part in DECODER_SDC_DIR.
@@ -51,13 +51,17 @@ set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] sc
 set_output_delay {*}$core_edge -max 200 $core_scan_out
 set_output_delay {*}$core_edge -min 0 $core_scan_out
 
-# In the flow scan_en is free. The repair gives its net a buffer tree, and
-# the wire from the pin is bounded to one core cycle like a reset's. scan_en
-# is static in operation and in shift, so it has no hold relation to either
-# clock; sign-off holds it by case analysis in both modes.
-if {[info exists ldpc_flow_scan_en_free]} {
-  set_max_delay 1111 -ignore_clock_latency -from [get_ports scan_en]
-  set_false_path -hold -from [get_ports scan_en]
+# In the flow scan_en and test_mode are free. The repair gives their nets
+# buffer trees, and the wire from each pin is bounded to one core cycle like a
+# reset's. Both are static in operation and in shift, so they have no hold
+# relation to either clock. Sign-off holds them by case analysis in both
+# modes. With test_mode free, the test_mode net reached the reset muxes of
+# the synchronizers and the eight engines unbuffered (725 ps slew at SS in
+# run decoder 7).
+if {[info exists ldpc_flow_test_ports_free]} {
+  set test_ports [get_ports {scan_en test_mode}]
+  set_max_delay 1111 -ignore_clock_latency -from $test_ports
+  set_false_path -hold -from $test_ports
 }
 
 set_input_delay {*}$apb_edge -max 5000 [get_ports {scan_in[17]}]
