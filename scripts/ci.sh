@@ -38,12 +38,12 @@ signoff_step() {
   return 1
 }
 
-# reference model and generated cases
+# reference model and generated cases (drc_macro_pins holds marker lists of the DRC check)
 python3 model/ldpc_model.py --selftest > "$out/model_selftest.log" 2>&1
 record model_selftest $?
 
 python3 model/gen_cases.py --out "$out/cases" > "$out/cases_regenerated.log" 2>&1 &&
-  diff -r -q tests/cases "$out/cases" >> "$out/cases_regenerated.log" 2>&1
+  diff -r -q -x drc_macro_pins tests/cases "$out/cases" >> "$out/cases_regenerated.log" 2>&1
 record cases_regenerated $?
 
 # four-state reset check
