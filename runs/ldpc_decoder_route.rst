@@ -171,10 +171,10 @@ of afcab35 (its pending row was removed).
        only at SS and FF
    * - drc
      - 3,602 markers of M4.W.3 (vertical M4 width an even multiple of the
-       minimum) at y = 127.10 um, over the north edge of ``u_engine_2`` and
-       ``u_engine_4``, on top-level shapes
-     - the top's wires where they reach the engines' pins; not analysed
-       further in this pass
+       minimum), the first at y = 127.10 um over ``u_engine_2`` and
+       ``u_engine_4``
+     - via pads on the kit macros' supply pins inside the engines (decoder
+       8 below)
    * - power, ir, levels
      - not run: each needs the engine's sign-off report, which was missing
        while the engine's sign-off was run again
@@ -202,6 +202,107 @@ mode. Open or failed:
        limit (``--only power,ir,levels``, run again once the engine's
        report was written; power 298.4 mW and levels pass there)
 
+Run decoder 8: chains by clock gate, spine edge rails
+-----------------------------------------------------
+
+Decoder 7 left four causes open, and each was traced before this run:
+
+* Shift hold. Chains stitched by location alone linked neighbours on
+  different gated trees, up to 107 ps apart at SS, and the shift paths took
+  3,521 hold buffers at the tree and 7,740 in all. The top's chains now take
+  the flops of one clock net after another (``scan_stitch_decoder.tcl``), and
+  the shift paths are repaired to 10 ps, like the functional ones.
+* ``test_mode``. The flow's SDC held it by case analysis, so its net was not
+  buffered. It is now left free in the flow like ``scan_en``.
+* VSS drop. The spine's M5 straps stopped 0.5 um inside the spine, because
+  the engines' grid halo (1.08 um) left no room for a via on the VSS rails at
+  its north and south edges. Those two rails fed their rows over M1 and M2
+  alone (34.4 mV at ``output865``). The engines' grid halo is now half the
+  rows' halo, and the straps reach both edge rails.
+* DRC. Every M4.W.3 marker of decoder 6a lies on a via pad over an M4 supply
+  pin of a kit macro inside an engine (``scripts/check_drc_macro_pins.py``:
+  3,414 on ``fakeram_256x64`` and 188 on ``fakeregfile_64x64``). The kit's
+  pins are 96 nm tall, so the pad has the pin's footprint. The engine's own
+  check leaves the black-box macros out, and the top's check does not
+  recognise them inside the engine's GDS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Decoder 7
+     - Decoder 8
+   * - Hold buffers at the tree (functional, shift)
+     - 1,016, 3,521 (decoder 6)
+     - 1,172, 191
+   * - Setup and hold after the tree (ps)
+     - +13.2, +2.0 (decoder 6)
+     - +56.8, +10.0
+   * - Global routing
+     - no overflow
+     - no overflow, setup +17.1 ps, hold +9.6 ps
+   * - Detailed routing
+     - 0 violations, 75 min
+     - 0 violations, 94 min on 8 threads, partly beside a CI run
+   * - Cells at the top (without taps, fill and decap)
+     - 39,679
+     - 33,655
+   * - Flow report after the ECO (ps)
+     - setup -1.6, hold -13.0 (SS), -8.7 (FF)
+     - setup +0.9, hold -4.4 (SS), -25.6 (FF)
+
+The ECO swapped 115 cells to RVT and one to LVT. The worst hold path left in
+the flow's report is ``sr_data[25]`` into ``u_framer.port_data[25]`` at FF
+(``runs/reports/ldpc_decoder_worst_hold.txt``): the reference register of the
+flow's SDC is clocked at 245.5 ps and the framer's port register at
+309.8 ps. The routed trunk net ``clkbuf_1_0_0_clk`` runs 207 um, from its
+driver at x = 276.6 um to the own clock buffers of ``u_engine_0`` and
+``u_engine_1`` at x = 69.1 um (``cts_post.tcl`` hangs each engine pin's own
+buffer on its leaf's input net), and its delay to ``clkbuf_leaf_1_clk`` reads
+78.7 ps at FF. The tree was balanced before those buffers were added.
+
+``signoff run signoff/ldpc_decoder.toml -D variant=d8 -j 6 --record``
+(decoder 8, every check, in ``build/signoff/ldpc_decoder``). The shift paths
+pass at every corner and mode, and power (298.3 mW), ir and levels pass
+with the engine's report of run engine 9. Open or failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Finding (decoder 8)
+   * - slack
+     - setup -29.6 ps at SS from ``pl_ready`` into the collector's counters
+       (9 endpoints), hold -3.5 ps at FF from ``sr_data`` into the framer's
+       port registers (5 endpoints)
+   * - electrical
+     - 44 pins over the 320 ps slew limit at SS, worst the input buffers of
+       north stream ports (``input807/A`` on ``sr_last``, 388 ps). The port
+       wires cross an engine on M7 to buffers in the spine.
+   * - clocks
+     - clock slew 74.7 ps against 60 ps at TT on 3 register clock pins of the
+       list generator (10 in decoder 7)
+   * - ir
+     - passes: VSS 1.03% (7.2 mV at ``u_engine_5``), VDD 0.59%, and the
+       spine's worst VSS rail point 2.7 mV (34.4 mV in decoder 7). The
+       pending row was removed.
+   * - drc
+     - 3,602 M4.W.3 markers, all on via pads over the kit macros' M4 supply
+       pins inside the engines (``scripts/check_drc_macro_pins.py``:
+       DRC_MACRO_PINS PASS); the pending row is a ``tool:`` row
+
+The own checks on decoder 8 (``runs/reports/own_checks.txt``) pass except
+flat timing. The split drop is 1.86% on VDD and 2.31% on VSS, so the block
+targets pass and their pending row was removed.
+
+Still open after this run: the stream ports' setup and hold, where the
+capturing registers are clocked far from the port budget's reference
+register (a counter of the collector at 458.1 ps against 524.5 ps at SS), the
+return taps' hold behind the engines at FF in flat timing, the input buffers
+of the north stream ports, and the clock slew of three list-generator
+registers at TT. The tree's balance with the engines' own clock buffers in
+place is the common cause to take up next.
+
 Flat timing
 -----------
 
@@ -210,4 +311,9 @@ levels: see ``runs/reports/ldpc_decoder_flat_timing.txt``. On engine 9 and
 decoder 7, setup is met (+1.8 ps, inside the engines) and hold misses
 -13.0 ps (slow) and -7.2 ps (fast) on the same shift paths as the top's own
 sign-off. The top's registers are clocked within 2 ps of the engines' mean
-at slow (514.7 against 512.8 ps), where decoder 5 had them 86 ps late.
+at slow (514.7 against 512.8 ps), where decoder 5 had them 86 ps late. On
+engine 9 and decoder 8, the shift paths pass, setup misses -29.6 ps on the
+``pl_ready`` paths and hold -3.6 ps (slow) and -6.5 ps (fast, 26 endpoints),
+worst from ``u_engine_7`` into a return tap, which is clocked 57 ps after
+the engine's output register at fast. The top's registers are clocked within
+1 ps of the engines' mean at slow (494.1 against 495.0 ps).

@@ -194,8 +194,19 @@ the last column give the cause and the reports.
      - 0
      - die 584.3 x 292.1 um, 39,679 cells
      - ldpc_decoder_route
+   * - decoder 8
+     - afcab35 on the views of engine 9, chains by clock gate, ``test_mode``
+       free, spine edge rails on M5
+     - GDS, ECO, full sign-off
+     - -29.6 (SS, sign-off)
+     - -109.9 (sign-off)
+     - -3.5 (FF, sign-off)
+     - 0 (14.0% used)
+     - 0
+     - die 584.3 x 292.1 um, 33,655 cells
+     - ldpc_decoder_route
 
-Figures of engines 6 to 9 and decoders 5 to 7 are with extracted parasitics and
+Figures of engines 6 to 9 and decoders 5 to 8 are with extracted parasitics and
 propagated clocks; the earlier rows are placement estimates. Report excerpts
 are in ``runs/reports/`` and the layout pictures in ``runs/pictures/``.
 
