@@ -25,8 +25,7 @@ paths, the slew limit at the input buffers of north stream ports, and the
 clock slew limit at TT on 3 pins. Its DRC markers all lie on the kit macros'
 supply pins inside the engines, which the sign-off's deck does not recognise
 there (a `tool:` row). Flat timing fails on the stream ports and on return
-tap hold at FF. The RTL is
-frozen at commit 97f5046 with one change since (afcab35, from the crossings
+tap hold at FF. The RTL is frozen at commit 97f5046 with one change since (afcab35, from the crossings
 report).
 
 ## Targets
@@ -41,7 +40,8 @@ still listed (the drop passes and the row is removed). `runs/runs.rst` lists
 the runs and `runs/reports/own_checks.txt` the own checks. `make signoff` has
 not yet been run in one piece: the engine was built with its targets from a
 clean start at commit 7e0f71a, and the top with the same targets in the
-build variant `d8`. The table stands for the commit that adds this sentence.
+build variant `d8`. The table was written at commit 628dbfe, and the commits
+after it change only the README and the text of pending rows.
 
 | Target | Measured | Run | State |
 | --- | --- | --- | --- |
