@@ -426,6 +426,79 @@ The own checks on decoder 9 (``runs/reports/own_checks.txt``) pass, flat
 timing included. Next: a slew margin for the flow's repair or a routed ECO
 that routes clean, and smaller sink clusters for the gated trees.
 
+Runs decoder 10 and 11: slew margin, far registers, engine pin slew
+-------------------------------------------------------------------
+
+Three findings of decoder 9 were followed up on its synthesis netlist (RTL of
+afcab35, views of engine 9), on 6 threads and only as far as global routing,
+since the cores were busy with ``make signoff`` from a clean checkout.
+
+* Slew in the spine. An OpenROAD session on decoder 9's global-route
+  database (``estimate_parasitics -global_routing``) put the 50 spine pins
+  that sign-off found over 320 ps at 1.08 to 1.34 times their estimate
+  (``place6043/Y`` 285 ps estimated, 381 ps at sign-off), and one wire
+  buffer's input at 1.83 times. ``SLEW_MARGIN = 30`` in the top's
+  ``config.mk`` repairs to 224 ps; at 50% the same estimate had 14,592
+  pins to repair, at 30% 2,102.
+* The TT clock slew. ``cts_post.tcl`` moves a register that stands more
+  than 40 um (``LDPC_CLOCK_SINK_REACH``) from its leaf buffer to the nearest
+  leaf of the same tree, if that one is less than half as far. On decoder 9's
+  tree the register clock pins read up to 95.8 ps at TT on placement
+  estimates (4 over 60 ps; sign-off later read 88.1 ps on the same 4).
+* The north port wires. The router took the north stream port nets down the
+  2.16 um margins beside the engines' obstructions and down the channels on
+  M3 (``sr_data[64]``: 130 um of M3 from the pin, then 35 um of M2 in the
+  spine to its buffer).
+
+Decoder 10 first obstructed M1 to M6 over the channels, the engines' side
+margins and their outer edges. Global routing then overflowed (11,535 after
+30 iterations, all over the engines near the pins): the router gave M7,
+the top routing layer, no capacity over the engines, whose views obstruct M1
+to M6 (M7 resources 814,519 with the engines, 4,061,318 with them taken out
+of a copy of the database). Taking the
+router's layer range to M8 with M8 obstructed over the die opened M7 over
+the engines (2,162,098) and let three probe nets run straight down on M7,
+but with all 265 port nets global routing still overflowed (1,545 with the
+whole design; 12 to 2,302 in probes of the port nets alone, with M1 to M4 or
+M1 to M6 obstructed in the channels, with the straps taken out or the M7
+derate at 0): the nets still jogged over the engines near the pins. The
+obstructions and the layer range were taken out, and the port wires stay
+as in decoder 9.
+
+Decoder 10 was then built again without them, from floorplan to global
+routing:
+
+* the tree moved 8 registers to a nearer leaf (the farthest had stood
+  70.5 um from its leaf buffer), and 39 clock buffers to their sinks. The
+  register clock pins read at most 49.3 ps at TT on placement estimates
+  (none over 60 ps; 95.8 ps in decoder 9);
+* after the tree: setup +64.7 ps, hold +10.0 ps; after global routing (no
+  overflow, 13.90% used, 3 extra iterations): setup +56.1 ps, hold +10.0 ps;
+* on global-route estimates the worst cell pin read 252 ps (322 ps in
+  decoder 9); 152 pins stood over 224 ps and none over 280 ps (decoder 9:
+  603 and 115).
+
+The same session also read the engine input pins. Nothing limits their slew:
+the engine's views have no ``max_transition``, so neither the flow's repair
+nor sign-off looks at them. On sign-off's extracted SS parasitics of
+decoder 9 (variant ``d9e``), 643 of 2,592 engine input pins are over 320 ps,
+the worst ``u_engine_6/bus_row[144]`` at 869 ps; inside the engine such a
+pin drives cells whose limit is 320 ps. ``write_abstract.tcl`` now writes
+``default_max_transition`` (``LDPC_VIEW_MAX_TRANSITION = 320`` ps, the
+kit's limit) into each view it writes, at both levels. Decoder 11 is
+decoder 10 on engine 9's views written so (``make engine-abstract
+ENGINE_ABSTRACT_DIR=build/ldpc_engine/abstract_mt``), from floorplan to
+global routing:
+
+* after the tree: setup +61.8 ps, hold +10.0 ps; after global routing (no
+  overflow, 14.02% used): setup +41.7 ps, hold +10.1 ps;
+* on global-route estimates the worst engine input pin read 254.8 ps
+  (``u_engine_7/cfg_entry[8]``; 717 ps in decoder 10) and the worst cell
+  pin under 250 ps (35 over 224 ps).
+
+Neither run was routed in detail or signed off. Open: the port wires, and
+whether the routed slews of decoder 11 stay under 320 ps.
+
 Flat timing
 -----------
 

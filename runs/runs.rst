@@ -227,6 +227,38 @@ the last column give the cause and the reports.
      - 0
      - die 584.3 x 292.1 um, 33,646 cells
      - ldpc_decoder_route
+   * - decoder 10 (engine-row obstructions)
+     - afcab35 on the views of engine 9, M1 to M6 obstructed over the
+       channels and the engines' margins, router layers to M8
+     - global routing, overflow
+     - not reached
+     - not reached
+     - not reached
+     - 11,535, then 1,545 with M8 in the router's range
+     - not routed
+     - die 584.3 x 292.1 um
+     - ldpc_decoder_route
+   * - decoder 10
+     - afcab35 on the views of engine 9, slew margin 30%, far registers to
+       a nearer leaf
+     - global routing
+     - +56.1 (SS, global route)
+     - 0
+     - +10.0 (global route)
+     - 0 (13.9% used)
+     - not routed
+     - die 584.3 x 292.1 um
+     - ldpc_decoder_route
+   * - decoder 11
+     - decoder 10 on engine 9's views with ``default_max_transition`` 320 ps
+     - global routing
+     - +41.7 (SS, global route)
+     - 0
+     - +10.1 (global route)
+     - 0 (14.0% used)
+     - not routed
+     - die 584.3 x 292.1 um
+     - ldpc_decoder_route
 
 Figures of engines 6 to 9 and decoders 5 to 8 are with extracted parasitics and
 propagated clocks; the earlier rows are placement estimates. Report excerpts

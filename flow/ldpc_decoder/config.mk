@@ -63,6 +63,12 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch_decoder.tcl
 export DETAIL_PLACEMENT_ARGS = -max_displacement {60 140}
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/supplies_decoder.tcl
 export TNS_END_PERCENT = 100
+# Slew is repaired on placement and global-route estimates to 70% of the
+# limit of 320 ps. In run decoder 9, repaired to the limit itself, 50 pins of
+# routed nets in the spine read up to 381 ps at SS at sign-off, 1.08 to 1.34
+# times their global-route estimate (one wire buffer's input 1.83 times).
+# At 50% the estimate of decoder 9 had 14,592 pins to repair, at 30% 2,102.
+export SLEW_MARGIN = 30
 
 # clock tree
 # The engines' clock pins are macro sinks whose views give the engine's own
@@ -79,6 +85,9 @@ export LDPC_OWN_CLOCK_BUFFER_MASTERS = ldpc_engine
 # clock buffers more than 10 um from their sinks' box go back to them
 # (flow/scripts/cts_post.tcl)
 export LDPC_CLOCK_BUFFER_REACH = 10
+# registers more than 40 um from their leaf buffer go to a leaf of the same
+# tree less than half as far (flow/scripts/cts_post.tcl)
+export LDPC_CLOCK_SINK_REACH = 40
 # Routing took up to 5 ps of hold at the top in run decoder 5, and flat
 # timing reads hold a few picoseconds worse than the views.
 export HOLD_SLACK_MARGIN = 10
@@ -90,6 +99,9 @@ export LDPC_SCAN_HOLD_MARGIN = 10
 # 16 ps more by global routing. Repair leaves that much room.
 export SETUP_SLACK_MARGIN = 40
 export SKIP_REPORT_METRICS = 1
+# the kit's slew limit in ps, written into this level's timing views
+# (flow/scripts/write_abstract.tcl)
+export LDPC_VIEW_MAX_TRANSITION = 320
 
 # routing and final report
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_post.tcl

@@ -84,6 +84,9 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export LDPC_SDC = $(SDC_FILE)
 export LDPC_DETACH_CLOCK_MASTERS = fakeram_256x64 fakeregfile_64x64
+# the kit's slew limit in ps, written into this level's timing views
+# (flow/scripts/write_abstract.tcl)
+export LDPC_VIEW_MAX_TRANSITION = 320
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 # Hold inside a partition reads a few picoseconds worse in flat timing than
 # alone, and routing took 12 ps off a 10 ps margin at a bank's write data in

@@ -134,6 +134,75 @@ if {[info exists ::env(LDPC_OWN_CLOCK_BUFFER_MASTERS)]} {
   utl::info FLW 937 "$copies macro clock pins moved to buffers of their own"
 }
 
+# A register far from its leaf buffer moves to the nearest leaf of the same
+# tree. In run decoder 9 the tree builder put two registers of the gated
+# list-generator tree on a leaf whose other sinks stood 125 um east of them,
+# and the leaf's edge reached them at 88.1 ps at TT against the clock slew
+# limit of 60. A register moves when it stands more than
+# LDPC_CLOCK_SINK_REACH (um, Manhattan) from its leaf buffer and another leaf
+# buffer under the same clock root (the net above the leaves' buffer chains)
+# is less than half as far. Leaves of one tree stand at the same level, so
+# the register keeps its insertion delay to within the leaves' skew.
+proc ldpc_clock_root {inst} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+    set driver [ldpc_driver $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return [$net getName]
+    }
+    set inst $driver
+  }
+  return ""
+}
+
+if {[info exists ::env(LDPC_CLOCK_SINK_REACH)]} {
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {$::env(LDPC_CLOCK_SINK_REACH) * $dbu}]
+  set leaves [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf_* [$inst getName]]} continue
+    if {[[$inst findITerm Y] getNet] eq "NULL"} continue
+    set root [ldpc_clock_root $inst]
+    if {$root eq ""} continue
+    dict lappend leaves $root [list $inst {*}[ldpc_centre [$inst getBBox]]]
+  }
+  set reassigned 0
+  set farthest 0
+  dict for {root entries} $leaves {
+    if {[llength $entries] < 2} continue
+    foreach entry $entries {
+      lassign $entry inst bx by
+      foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+        if {![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} continue
+        lassign [ldpc_centre [$iterm getBBox]] px py
+        set own [expr {abs($px - $bx) + abs($py - $by)}]
+        set farthest [expr {max($farthest, $own)}]
+        if {$own <= $reach} continue
+        set best ""
+        foreach other $entries {
+          lassign $other other_inst ox oy
+          if {$other_inst eq $inst} continue
+          set d [expr {abs($px - $ox) + abs($py - $oy)}]
+          if {$best eq "" || $d < $best_d} { set best $other_inst; set best_d $d }
+        }
+        if {$best eq "" || $best_d >= $own / 2.0} continue
+        $iterm disconnect
+        $iterm connect [[$best findITerm Y] getNet]
+        incr reassigned
+        utl::info FLW 946 [format "[[$iterm getInst] getName]: from [$inst getName] (%.1f um) to [$best getName] (%.1f um)" \
+          [expr {double($own) / $dbu}] [expr {double($best_d) / $dbu}]]
+      }
+    }
+  }
+  utl::info FLW 947 [format "%d registers moved to a nearer leaf of their tree (farthest register %.1f um from its leaf buffer before)" \
+    $reassigned [expr {double($farthest) / $dbu}]]
+}
+
 # Clock buffers that legalization left far from the sinks they drive stand
 # at the nearest free site to their sinks' centroid, locked while the cells
 # around them are legalized again. In run decoder 7 a leaf of the gated

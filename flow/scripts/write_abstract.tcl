@@ -36,6 +36,26 @@ if {[file exists $spef]} {
 }
 
 write_timing_model -library_name ${design}_${corner} $out_dir/${design}_${corner}.lib
+
+# The view carries the kit's slew limit for its pins (LDPC_VIEW_MAX_TRANSITION,
+# in ps), which write_timing_model leaves out. Without it nothing at the level
+# above limits the slew into the partition: in run decoder 9 the extracted
+# slow corner had 643 engine input pins over 320 ps (worst bus_row[144] of
+# u_engine_6, 869 ps), unseen by the flow's repair and by sign-off.
+if {[info exists ::env(LDPC_VIEW_MAX_TRANSITION)]} {
+  set lib_file $out_dir/${design}_${corner}.lib
+  set handle [open $lib_file r]
+  set text [read $handle]
+  close $handle
+  if {![regsub {(library \([^)]*\) \{\n)} $text \
+      "\\1  default_max_transition : $::env(LDPC_VIEW_MAX_TRANSITION);\n" text]} {
+    utl::error FLW 960 "no library group in $lib_file"
+  }
+  set handle [open $lib_file w]
+  puts -nonewline $handle $text
+  close $handle
+  utl::info FLW 961 "$lib_file: default_max_transition $::env(LDPC_VIEW_MAX_TRANSITION)"
+}
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out_dir/${design}.lef
 }

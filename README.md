@@ -78,22 +78,36 @@ after it change only the README.
 The open items with their figures are in `signoff/pending`. In short:
 
 - 58 pins are over the 320 ps slew limit at SS (decoder 9). Eight are input
-  buffers of north stream ports whose wires cross an engine on M7 (worst
-  393 ps); the rest are routed nets in the spine. The flow repairs slew on
-  global-route estimates only. M7 at three times its width on the port nets
-  broke the RECTONLY rule at the kit's 32 nm via pads and was taken out.
+  buffers of north stream ports, whose wires the router takes down the
+  engines' side margins and the channels on M3 (worst 393 ps); the rest are
+  routed nets in the spine. M7 at three times its width on the port nets
+  broke the RECTONLY rule at the kit's 32 nm via pads, and with M1 to M6
+  obstructed beside the engines global routing overflowed, since the router
+  gives M7 no capacity over the engines (decoder 10); both were taken out.
+  The flow now repairs slew to 70% of the limit (worst cell pin on
+  global-route estimates 252 ps in decoder 10, 322 ps in decoder 9); this
+  has not yet been routed.
+- The engine's views had no slew limit, so nothing at the top looked at the
+  slew into an engine: on sign-off's SS extraction of decoder 9, 643 engine
+  input pins read over 320 ps (worst 869 ps), and inside the engine they
+  drive cells whose limit is 320 ps. The views now carry
+  `default_max_transition` 320 ps, which the top's repair and sign-off read
+  (decoder 11: worst engine input pin 254.8 ps on global-route estimates,
+  not yet routed). The engine's own sign-off still assumes a BUFx4 at each
+  input.
 - Clock slew at TT is 88.1 ps on 4 register clock pins of the list
-  generator against 60 ps. The tree builder clustered a leaf of a gated
-  tree over 130 um of the spine, and the flow checks clock slew at SS and
-  FF only.
+  generator against 60 ps (decoder 9). The tree builder clustered a leaf of
+  a gated tree over 130 um of the spine, and the flow checks clock slew at
+  SS and FF only. The tree step now moves a register more than 40 um from
+  its leaf buffer to a nearer leaf of its tree (decoder 10: at most 49.3 ps
+  at TT on placement estimates, not yet routed).
 - The top's 3,602 M4.W.3 markers lie on via pads over the kit macros' M4
   supply pins inside the engines, which the sign-off's deck leaves out only
   at the engine's own level. This is a `tool:` row, and
   `scripts/check_drc_macro_pins.py` stands in for it.
 - The routed ECO that adds cells (`make top-eco-route`) does not yet route
   clean: on a copy of the engine it stopped with DRT-1231. It is not part of
-  `top-all`, and the slew misses above wait for it or for a slew margin in
-  the flow's repair.
+  `top-all`.
 - The engine's control draw of the mutants is 13 of 20 at a release; the
   four survivors of both benches are explained in the verification document.
 - The top's tree builder meets the engines' insertion delay with chains of
