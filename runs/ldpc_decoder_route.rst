@@ -496,8 +496,38 @@ global routing:
   (``u_engine_7/cfg_entry[8]``; 717 ps in decoder 10) and the worst cell
   pin under 250 ps (35 over 224 ps).
 
-Neither run was routed in detail or signed off. Open: the port wires, and
-whether the routed slews of decoder 11 stay under 320 ps.
+Decoder 11 then went into detailed routing on 6 threads: 2,242 violations
+after the first iteration (decoder 9: 2,059). It was stopped in the second
+iteration, 78 minutes in, to leave the cores to the sign-off of the run from
+a clean checkout below. Neither run was signed off. Open: the port wires,
+and whether the routed slews of decoder 11 stay under 320 ps.
+
+make signoff from a clean checkout
+----------------------------------
+
+``make signoff`` ran in one piece on a clean clone of e62314a (the flow of
+decoder 9), with an empty HOME and the machine's environment only, in
+4 h 53 min (engine on 8 threads, top on 12; ``runs/reports/make_signoff.txt``).
+It rebuilt both levels from synthesis to GDS with their ECO stages, wrote
+the views and pictures, and ran ``scripts/signoff_all.sh``. The final
+netlists of both levels and the top's DEF are byte for byte those of engine 9
+and decoder 9 (variant ``d9e``), and the figures are the same:
+
+* engine: SIGNOFF PASS, 27 checks passed (setup +1.8 ps, hold +5.6 ps,
+  36.108 mW, IR drop 1.28%);
+* top: SIGNOFF OPEN, 26 checks passed, open drc, clocks and electrical, each
+  with its row in ``signoff/pending`` (setup +50.1 ps, hold +0.4 ps,
+  298.4 mW, IR drop 1.03%, mutants 28 of 30 and control 18 of 20). The
+  drc check, tried again, gave the same 3,602 M4.W.3 markers on the kit
+  macros' supply pins, so its ``tool:`` row stays;
+* own checks: drc_macro_pins, engine_sources, scan_engine, scan_top,
+  reset_x_netlist, flat_timing (setup +1.81 ps, hold +11.28 ps slow and
+  +0.44 ps fast), commit_bound, block_targets (21 of 21; split drop 1.86%
+  VDD, 2.31% VSS), engine_layout and top_layout pass.
+
+``make`` exits with an error, since ``signoff_all.sh`` counts the top's
+open sign-off as a failure (11 passed, 1 failed). The flow changes of
+decoders 10 and 11 came after this run and are not in it.
 
 Flat timing
 -----------

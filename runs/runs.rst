@@ -251,13 +251,23 @@ the last column give the cause and the reports.
      - ldpc_decoder_route
    * - decoder 11
      - decoder 10 on engine 9's views with ``default_max_transition`` 320 ps
-     - global routing
+     - global routing; detailed routing stopped in its second iteration
      - +41.7 (SS, global route)
      - 0
      - +10.1 (global route)
      - 0 (14.0% used)
      - not routed
      - die 584.3 x 292.1 um
+     - ldpc_decoder_route
+   * - engine 9 and decoder 9, ``make signoff``
+     - e62314a, clean clone, both levels from synthesis
+     - GDS, ECO, views, full sign-off and own checks
+     - +50.1 (top, SS, sign-off)
+     - 0
+     - +0.4 (top, FF, sign-off)
+     - 0 (14.0% used)
+     - 0
+     - same netlists and DEF as engine 9 and decoder 9 (``d9e``)
      - ldpc_decoder_route
 
 Figures of engines 6 to 9 and decoders 5 to 8 are with extracted parasitics and

@@ -16,7 +16,8 @@ hardened engine.
 ![ldpc_decoder routed](runs/pictures/ldpc_decoder_small.png)
 
 The block is **not signed off**. Both levels are routed to GDS with no
-detailed-routing violation. The engine is SIGNOFF PASS (run engine 9, built
+detailed-routing violation, and `make signoff` rebuilds and checks both from
+a clean checkout. The engine is SIGNOFF PASS (run engine 9, built
 again from a clean start with the same figures; with its own bench as an
 extra bench; at a release, where only the block bench counts, its control
 mutants are 13 of 20 and stay open). The top (run decoder 9) now meets setup
@@ -39,11 +40,16 @@ FAIL with 25 checks passed, open clocks, electrical and drc, and slack failed
 only because its pending row was still listed; with the row removed,
 `signoff run ... --only slack,clocks,electrical` passes slack (setup
 +50.1 ps, hold +0.4 ps). `runs/runs.rst` lists the runs and
-`runs/reports/own_checks.txt` the own checks. `make signoff` has not yet
-been run in one piece: the engine was built with `make engine-all` from a
-clean start, and the top with its stage targets in the build variant `d9`,
-copied to `d9e` for the last ECO. The figures were committed in 2e2d8cb; the commits
-after it change only the README.
+`runs/reports/own_checks.txt` the own checks. `make signoff` then ran in
+one piece on a clean clone of e62314a (4 h 53 min,
+`runs/reports/make_signoff.txt`): it rebuilt the same netlists and DEF as
+engine 9 and decoder 9 (`d9e`), the engine's sign-off gave SIGNOFF PASS,
+the top's SIGNOFF OPEN with 26 checks passed and clocks, electrical and drc
+open (each a pending row), and all own checks passed. The figures of this
+table were committed in 2e2d8cb and confirmed by that run. The flow changes
+committed since (f9e6662: slew margin, far registers, slew limit in the
+views; runs decoder 10 and 11) have been taken only to global routing and
+are not in these figures.
 
 | Target | Measured | Run | State |
 | --- | --- | --- | --- |
@@ -114,7 +120,8 @@ The open items with their figures are in `signoff/pending`. In short:
   delay buffers ahead of the register tree, so the top's registers are
   clocked late and the clock gates early, which makes the input budgets into
   clock gates tight.
-- `make signoff` has not been run in one piece from a clean checkout.
+- The flow of f9e6662 and later (decoders 10 and 11) has not been routed in
+  detail or signed off; `make signoff` at this commit runs it.
 
 ## Tools
 
