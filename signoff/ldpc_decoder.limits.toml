@@ -67,3 +67,9 @@ max = 256
 figure = "iteration_cycles_by_lanes"
 value = "bench_iteration_cycles * bench_lanes"
 max = 2048
+
+# outline of eight engines at 53% utilization in two rows of four, three
+# channels of at most 12 um, and a 2:1 block: 588.96 x 294.48 um
+[[goal]]
+figure = "die_area_um2"
+max = 173500

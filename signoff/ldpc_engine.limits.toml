@@ -25,3 +25,9 @@ uncertainty_ns = [0.008, 0.035]
 [power]
 macro_mw.fakeram_256x64 = 1.8
 macro_mw.fakeregfile_64x64 = 1.0
+
+# outline at 53% utilization of the frozen RTL: 138.24 x 129.6 um,
+# rounded up to the next 100 um2 for the placement grid
+[[goal]]
+figure = "die_area_um2"
+max = 18000
