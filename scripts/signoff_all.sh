@@ -55,9 +55,28 @@ signoff_level() {
 signoff_level engine_signoff signoff/ldpc_engine.toml -j "$jobs" -D variant="$engine_variant"
 record engine_signoff $?
 
+# The top also passes when it is open only on pending rows whose reason
+# starts with 'tool:', where the sign-off command cannot serve the design.
 signoff_level top_signoff signoff/ldpc_decoder.toml -j "$jobs" -D variant="$variant" \
   -D engine_variant="$engine_variant"
-record top_signoff $?
+status=$?
+if [ $status -ne 0 ] && tail -n 1 "$out/top_signoff.log" | grep -q '^SIGNOFF OPEN'; then
+  python3 - build/signoff/ldpc_decoder/report.json signoff/pending >> "$out/top_signoff.log" 2>&1 <<'PY'
+import json, sys
+report = json.load(open(sys.argv[1]))
+reasons = {}
+for line in open(sys.argv[2]):
+    if line.strip():
+        item, reason = line.split(None, 1)
+        reasons[item] = reason
+opened = [name for name, check in report["checks"].items() if check["status"] == "open"]
+other = [name for name in opened if not reasons.get(f"ldpc_decoder:{name}", "").startswith("tool:")]
+print(f"open checks {opened}; open without a 'tool:' row {other}")
+sys.exit(1 if other or not opened else 0)
+PY
+  status=$?
+fi
+record top_signoff $status
 
 # The top's M4.W.3 markers must all lie on the kit macros' M4 supply pins
 # inside the engines, which the top's drc does not recognise as black boxes.
@@ -66,6 +85,11 @@ python3 scripts/check_drc_macro_pins.py --violations build/signoff/ldpc_decoder/
   --lef build/platform/asap7/lef/fakeram_256x64.lef --lef build/platform/asap7/lef/fakeregfile_64x64.lef \
   > "$out/drc_macro_pins.log" 2>&1
 record drc_macro_pins $?
+
+# the engine with the 300 ps input slew that its views promise, which
+# sign-off's driving cell cannot express
+scripts/engine_inputs.sh --out "$out/engine_inputs" > "$out/engine_inputs.log" 2>&1
+record engine_inputs $?
 
 # the engine's feed points against the top's grid
 make --no-print-directory engine-sources NUM_CORES=1 > "$out/engine_sources.log" 2>&1

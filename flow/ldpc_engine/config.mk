@@ -12,7 +12,8 @@ export VERILOG_FILES = $(sort $(wildcard $(ENGINE_RTL_DIR)/ldpc_engine*.sv)) \
                        $(ENGINE_RTL_DIR)/ldpc_cand_ram.sv \
                        $(ENGINE_RTL_DIR)/ldpc_dec_rf.sv \
                        $(FLOW_SCRIPTS)/ldpc_clock_gate_icg.v
-export SDC_FILE = $(PROJECT_DIR)/flow/sdc/ldpc_engine_func.sdc
+export SDC_FILE = $(PROJECT_DIR)/flow/sdc/ldpc_engine_flow.sdc
+export ENGINE_SDC_DIR = $(PROJECT_DIR)/flow/sdc
 export ENGINE_SCAN_SDC = $(PROJECT_DIR)/flow/sdc/ldpc_engine_scan_shift.sdc
 
 # libraries
@@ -84,15 +85,19 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export LDPC_SDC = $(SDC_FILE)
 export LDPC_DETACH_CLOCK_MASTERS = fakeram_256x64 fakeregfile_64x64
-# the kit's slew limit in ps, written into this level's timing views
-# (flow/scripts/write_abstract.tcl)
-export LDPC_VIEW_MAX_TRANSITION = 320
+# the input slew in ps that the engine's SDC assumes at every input, written
+# into its timing views as their slew limit (flow/scripts/write_abstract.tcl),
+# 20 ps under the kit's 320 for the wire from a pin to its port buffer
+export LDPC_VIEW_MAX_TRANSITION = 300
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 # Hold inside a partition reads a few picoseconds worse in flat timing than
 # alone, and routing took 12 ps off a 10 ps margin at a bank's write data in
 # the first routed run, so the engine keeps 20 ps of hold margin.
 export HOLD_SLACK_MARGIN = 20
 export SKIP_REPORT_METRICS = 1
+# clock pin slew limit at the typical corner in ps, checked on the stage
+# reports (flow/scripts/clock_slew_typical.tcl)
+export LDPC_CLOCK_SLEW_TYPICAL = 60
 
 # routing
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

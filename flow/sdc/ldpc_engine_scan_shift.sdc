@@ -23,9 +23,25 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 
-# electrical environment
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L [all_inputs]
-set_load 10 [all_outputs]
+# electrical environment: what the top delivers
+# The engine's timing views carry a slew limit of 300 ps on every input
+# (default_max_transition, flow/scripts/write_abstract.tcl), so the top's
+# repair and sign-off keep the slew at each engine input, the clock's too, at
+# 300 ps or less; the 20 ps up to the cells' limit of 320 ps are left to the
+# wire from an engine pin to its port buffer. The flow's constraints
+# (ldpc_engine_flow.sdc) set ldpc_input_slew, and the flow then repairs and
+# times the engine with that slew at every input. Sign-off wants a driving
+# cell at every input and reads this file without it: there a BUFx4 drives
+# each input, and scripts/engine_inputs.sh times the final engine with the
+# 300 ps. The top's wires and return registers loaded the engine's outputs
+# with at most 26.5 fF (out_valid of u_engine_3) on the slow extraction of
+# run decoder 9; the engine drives 30 fF at every output.
+if {[info exists ldpc_input_slew]} {
+  set_input_transition $ldpc_input_slew [all_inputs]
+} else {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L [all_inputs]
+}
+set_load 30 [all_outputs]
 
 # port budgets
 # Functional ports keep the split of the func mode, half the period on each
