@@ -358,16 +358,28 @@ def main():
         south_top = max((b[3] for b in bounds.values() if b[1] < die[1] + row_height), default=die[1])
         north_bottom = min((b[1] for b in bounds.values() if b[1] >= die[1] + row_height), default=die[3])
         spine = (die[0], south_top, die[2], north_bottom)
-        outside = [name for name, cell in standard
-                   if cell[0] < spine[0] or cell[1] < spine[1] or cell[2] > spine[2] or cell[3] > spine[3]]
+        # the stream ports' strip between the north row and the north edge
+        north_top = max((b[3] for b in bounds.values() if b[1] >= die[1] + row_height), default=die[3])
+        strip = (die[0], north_top, die[2], die[3])
+
+        def inside(cell, area):
+            return area[0] <= cell[0] and area[1] <= cell[1] and cell[2] <= area[2] and cell[3] <= area[3]
+
+        in_strip = [cell for name, cell in standard if strip[3] > strip[1] and inside(cell, strip)]
+        outside = [name for name, cell in standard if not inside(cell, spine)
+                   and not (strip[3] > strip[1] and inside(cell, strip))]
         first = next(iter(bounds.values()), (0, 0, 0, 0))
         planned = 2 * (first[2] - first[0] - (first[3] - first[1])) / dbu + 1.5 * (widths[0] if widths else 0)
-        measured = (f"{(spine[3] - spine[1]) / dbu:.3f} um high (2(w - h) + 1.5c = {planned:.3f} um), "
-                    f"{len(standard) - len(outside)} cells inside, {len(outside)} outside {outside[:3]}")
+        strip_span = (f", x {min(c[0] for c in in_strip) / dbu:.3f} to {max(c[2] for c in in_strip) / dbu:.3f} um"
+                      if in_strip else "")
+        measured = (f"spine {(spine[3] - spine[1]) / dbu:.3f} um high (2(w - h) + 1.5c = {planned:.3f} um), "
+                    f"port strip {(strip[3] - strip[1]) / dbu:.3f} um deep with {len(in_strip)} cells{strip_span}, "
+                    f"{len(standard) - len(outside) - len(in_strip)} cells in the spine, "
+                    f"{len(outside)} elsewhere {outside[:3]}")
         if args.global_placement:
             print(f"INFO  spine before legalization: {measured}")
         else:
-            check.report(standard and not outside, "the spine holds every top cell", measured)
+            check.report(standard and not outside, "the spine and the port strip hold every top cell", measured)
 
     # outline
     if targets.get("aspect"):

@@ -41,6 +41,12 @@ export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/die_decoder.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace_decoder.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/floorplan_decoder.tcl
 export DECODER_CHANNEL = 10
+# The stream ports' strip along the north edge (flow/scripts/floorplan_decoder.tcl),
+# taken from the spine: 24 rows, of which the rows' halo cuts 4, so that the
+# M6 supply pair at 286.713 um stands in it; cells only under the north pins
+# and this far beyond them (um).
+export DECODER_PORT_STRIP = 6.48
+export DECODER_PORT_STRIP_MARGIN = 10
 # more than half the widest channel, so that no row sliver stays in a channel
 export MACRO_ROWS_HALO_X = 6
 export MACRO_ROWS_HALO_Y = 1.08
@@ -99,6 +105,9 @@ export LDPC_SCAN_HOLD_MARGIN = 10
 # 16 ps more by global routing. Repair leaves that much room.
 export SETUP_SLACK_MARGIN = 40
 export SKIP_REPORT_METRICS = 1
+# clock pin slew limit at the typical corner in ps, checked on the stage
+# reports (flow/scripts/clock_slew_typical.tcl)
+export LDPC_CLOCK_SLEW_TYPICAL = 60
 # the kit's slew limit in ps, written into this level's timing views
 # (flow/scripts/write_abstract.tcl)
 export LDPC_VIEW_MAX_TRANSITION = 320

@@ -23,12 +23,14 @@ set channel [expr {$column_pitch - $engine_width}]
 # die edge.
 set die_height [expr {ceil((3.0 * $column_pitch + $engine_width) / 2.0 / 0.27 - 1e-9) * 0.27}]
 set die_width [expr {2.0 * $die_height}]
-set spine [expr {$die_height - 2.0 * $engine_height}]
+# The north row stands DECODER_PORT_STRIP below the north edge, so the
+# spine loses that height to the stream ports' strip (floorplan_decoder.tcl).
+set spine [expr {$die_height - 2.0 * $engine_height - $::env(DECODER_PORT_STRIP)}]
 if {$spine < 20.0} {
   utl::error FLW 931 "engine outline $engine_width x $engine_height leaves a spine of only $spine um"
 }
 
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) $::env(DIE_AREA)
-utl::info FLW 932 [format "engine %.3f x %.3f um, channel %.3f um, spine %.3f um, die %.3f x %.3f um" \
-  $engine_width $engine_height $channel $spine $die_width $die_height]
+utl::info FLW 932 [format "engine %.3f x %.3f um, channel %.3f um, spine %.3f um, port strip %.3f um, die %.3f x %.3f um" \
+  $engine_width $engine_height $channel $spine $::env(DECODER_PORT_STRIP) $die_width $die_height]

@@ -27,7 +27,10 @@ set engine_height [microns [$master getHeight]]
 # the column pitch is the multiple of 0.432 um that die_decoder.tcl chose
 set column_pitch [expr {floor(($::die_width - $engine_width) / 3.0 / 0.432 + 1e-9) * 0.432}]
 set channel [expr {$column_pitch - $engine_width}]
-set north_y [expr {$die_height - $engine_height}]
+# The north row stands DECODER_PORT_STRIP below the north edge: the strip
+# above it holds the stream ports' buffers (see pins below).
+set strip $::env(DECODER_PORT_STRIP)
+set north_y [expr {$die_height - $engine_height - $strip}]
 
 # Engine k stands in column k / 2 and row k mod 2. The south row is placed R0
 # with its ports on the north edge, the north row MX with its ports on the
@@ -50,7 +53,8 @@ for {set column 0} {$column < 3} {incr column} {
   set left [expr {round(($column * $column_pitch + $engine_width) * $::dbu)}]
   set right [expr {round(($column + 1) * $column_pitch * $::dbu)}]
   odb::dbBlockage_create $block $left 0 $right [expr {round($engine_height * $::dbu)}]
-  odb::dbBlockage_create $block $left [expr {round($north_y * $::dbu)}] $right [$die yMax]
+  odb::dbBlockage_create $block $left [expr {round($north_y * $::dbu)}] $right \
+    [expr {round(($north_y + $engine_height) * $::dbu)}]
 }
 utl::info FLW 941 [format "engines placed: column pitch %.3f um, channel %.3f um, spine %.3f um" \
   $column_pitch $channel [expr {$north_y - $engine_height}]]
@@ -132,7 +136,43 @@ proc place_edge {names y} {
       -pin_size $pin_size -force_to_die_boundary
   }
   utl::info FLW 943 [format "%d pins from x = %.3f to %.3f um" [llength $names] [lindex $slots 0] [lindex $slots end]]
+  return [list [lindex $slots 0] [lindex $slots end]]
 }
 
-place_edge $north_pins $die_height
+set north_span [place_edge $north_pins $die_height]
 place_edge $south_pins 0
+
+# port strip
+# Each stream port lands on M7 at the north edge. With the north row against
+# that edge, the nearest rows lay one engine height away in the spine: the
+# router took the port wires down the engines' margins on M3, and in run
+# decoder 9 sr_data[64] reached its input buffer at 393 ps at SS (sr_last:
+# 5.4 kohm and 37 fF). The strip between the north row and the north edge
+# gives the ports' buffers rows right under their pins, so that each port
+# wire is a short drop and a buffer drives the long wire to the spine. Its
+# depth holds one pair of the M6 supply straps outside the engines' halo,
+# from which its rails are fed. Its rows are cut to the part under the pins
+# and DECODER_PORT_STRIP_MARGIN on each side. Blockages would leave the taps
+# and end caps of the full rows inside them.
+lassign $north_span first_pin last_pin
+set margin $::env(DECODER_PORT_STRIP_MARGIN)
+set strip_y0 [expr {round(($north_y + $engine_height) * $::dbu)}]
+set strip_x0 [expr {round(($first_pin - $margin) * $::dbu)}]
+set strip_x1 [expr {round(($last_pin + $margin) * $::dbu)}]
+set cut 0
+foreach row [$block getRows] {
+  lassign [$row getOrigin] origin_x origin_y
+  if {$origin_y < $strip_y0} continue
+  set site [$row getSite]
+  set step [$site getWidth]
+  set x0 [expr {$origin_x + int(ceil(double($strip_x0 - $origin_x) / $step)) * $step}]
+  set sites [expr {($strip_x1 - $x0) / $step}]
+  set name [$row getName]
+  set orient [$row getOrient]
+  set direction [$row getDirection]
+  odb::dbRow_destroy $row
+  odb::dbRow_create $block $name $site $x0 $origin_y $orient $direction $sites $step
+  incr cut
+}
+utl::info FLW 944 [format "port strip %.3f um deep, %d rows from x = %.3f to %.3f um" \
+  $strip $cut [microns $strip_x0] [microns $strip_x1]]

@@ -1,4 +1,5 @@
 # ORFS sources this file inside a procedure, so shared values are global
+source $::env(PROJECT_DIR)/flow/scripts/port_strip.tcl
 source $::env(PROJECT_DIR)/flow/scripts/scan_port_buffer.tcl
 set block [ord::get_db_block]
 set ::stitch_dbu [$block getDbUnitsPerMicron]
