@@ -1,4 +1,4 @@
-# ECO on the routed top that adds and resizes cells, one corner a session:
+# ECO on a routed level that adds and resizes cells, one corner a session:
 # ECO_KIND = setup repairs setup and slew at the slow corner, ECO_KIND = hold
 # repairs hold at the fast corner (CORNERS names that one corner). Port
 # budgets then name the register nearest the mean clock arrival of that
@@ -7,9 +7,9 @@
 #
 # Reads 6_1_fill.odb and the parasitics in ECO_SPEF (sign-off's extraction of
 # the same database), repairs, legalizes the new and resized cells alone,
-# takes the wires off every net whose pins changed, routes those nets again
-# and writes 6_1_fill.odb, from which the final report and the GDS are made
-# once more.
+# routes globally the nets whose pins changed, routes every signal net again
+# in detail and writes 6_1_fill.odb, from which the final report and the GDS
+# are made once more.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 set block [ord::get_db_block]
@@ -130,74 +130,24 @@ utl::info FLW 985 "[dict size $touched] nets to route again, $destroyed of them 
 
 global_route -end_incremental
 
-# The nets of the cells within RADIUS um of a changed cell lose their wires
-# too. The router reports a pin with no access point (DRT-1231) where the old
-# wires around a new cell cover every access of its pins; the first attempt
-# clears 1 um around each changed cell, each later one a wider ring.
-proc clear_around {changed radius} {
-  global block touched
-  set grid [expr {round(10.0 * [$block getDbUnitsPerMicron])}]
-  set pad [expr {round($radius * [$block getDbUnitsPerMicron])}]
-  set bins {}
-  foreach inst $changed {
-    set box [$inst getBBox]
-    set x0 [expr {[$box xMin] - $pad}]
-    set y0 [expr {[$box yMin] - $pad}]
-    set x1 [expr {[$box xMax] + $pad}]
-    set y1 [expr {[$box yMax] + $pad}]
-    for {set i [expr {$x0 / $grid}]} {$i <= $x1 / $grid} {incr i} {
-      for {set j [expr {$y0 / $grid}]} {$j <= $y1 / $grid} {incr j} {
-        dict lappend bins "$i,$j" [list $x0 $y0 $x1 $y1]
-      }
+# The changed nets are routed with every other signal wire taken off and the
+# global route kept. Routed on top of the old wires, detailed routing stopped
+# with DRT-1231 on pins next to the new cells, and clearing the wires within
+# 1 um and 3 um of them did not help (on a copy of engine 9). With no cell
+# changed, nothing is routed again.
+if {[llength $changed] > 0} {
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
     }
   }
-  set added 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    set key "[expr {[$box xMin] / $grid}],[expr {[$box yMin] / $grid}]"
-    if {![dict exists $bins $key]} continue
-    set near 0
-    foreach area [dict get $bins $key] {
-      lassign $area x0 y0 x1 y1
-      if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
-        set near 1
-        break
-      }
-    }
-    if {!$near} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
-      if {[dict exists $touched [$net getName]]} continue
-      dict set touched [$net getName] $net
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      incr added
-    }
-  }
-  utl::info FLW 988 "$added more nets within $radius um of a changed cell to route again"
-}
-
-if {[dict size $touched] > 0} {
-  set routed 0
-  foreach radius {1 3 8} {
-    clear_around $changed $radius
-    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_$::env(ECO_KIND)_drc.rpt \
-        -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1} message]} {
-      set routed 1
-      break
-    }
-    if {![string match *DRT-1231* $message]} {
-      error $message
-    }
-    utl::warn FLW 989 "detailed routing stopped on a pin with no access point; clearing a wider ring"
-  }
-  if {!$routed} {
-    utl::error FLW 990 "the ECO's routing found a pin with no access point after clearing 8 um"
-  }
+  utl::info FLW 988 "$cleared nets lose their wires and are routed again from the global route"
+  detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_$::env(ECO_KIND)_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1
   set violations [detailed_route_num_drvs]
   utl::info FLW 986 "detailed routing after the ECO: $violations violations"
   if {$violations > 0} {
