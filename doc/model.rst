@@ -403,6 +403,11 @@ cap without converging.
      - 128
      - main, 12, 4
      - 1 for codewords 0 to 119, 2 for 120 to 127
+   * - pick
+     - forward
+     - 128
+     - main, 12, 1
+     - c for every codeword
    * - threshold
      - cap
      - 40

@@ -127,6 +127,32 @@ A run fails with ``BENCH FAIL`` when no stream beat or APB transfer completes in
 60,000 ``clk`` cycles, or after 400,000 cycles in all. Every wait in the bench
 has its own limit, and an APB transfer fails after 200 wait states.
 
+Macro models
+~~~~~~~~~~~~
+
+The macros are simulated with the project's models in ``tb/models``, which
+the sign-off tool also takes as the macros' models in every bench and netlist
+run. Specification, Memories states that the macros are not reset and that
+every word is written during load before it is read. Each model holds a
+written flag for every word (for every bit of ``fakeregfile_64x64``, which is
+written under a mask), and a read of a word that is not fully written ends the
+run with ``$error``.
+
+The flags are cleared, and the check starts, after the first 32 edges without
+a write. Every bench reaches that point in its opening reset or the table
+load that follows it, before any codeword, so a gate-level run's random start
+state is not judged. The gate-level runs have not yet been repeated with the
+check in the models. The check
+therefore covers every read from the opening reset to each engine's first
+load. Once an engine has loaded a codeword, all of its words stay written, so
+a later read cannot fail it.
+
+The specification states no power intent for the macros. Memories gives their
+contents, Pipeline has the enables launched from registers, and Power gives
+the grid and the macros' power for the IR check. The models therefore do not
+flag a bank that is enabled while its engine is idle, or a read whose data no
+stage takes.
+
 Test cases
 ----------
 
@@ -154,9 +180,10 @@ configuration, so the bench repeats codewords to lengthen a run. The bench
 holds up to 256 codewords a set and two sets at a time.
 
 The dispatcher gives codeword n after a core reset to engine n mod 8. The
-``boundary`` and ``threshold`` sets are laid out by engine, so the bench sends
-each of them first after the reset and fails the run if the count of accepted
-codewords is not a multiple of eight when the set starts.
+``boundary``, ``threshold`` and ``pick`` sets are laid out by engine, so the
+bench sends each of them after a multiple of eight codewords since the reset
+and fails the run if the count of accepted codewords is not a multiple of
+eight when the set starts.
 
 Runs
 ----
@@ -239,10 +266,13 @@ Runs
      - L3, Refused accesses
    * - ``+test=forward``
      - Set ``boundary`` (T 12, cap 4) first after the reset, with
-       ``pl_ready`` low 10% of cycles. Then set ``forward``: shifts t(0,0) = 0
-       and t(0,1) = 56, errors at row 7 lane 3 and row 8 lane 3.
-     - The set holds a codeword with status 0x03, and the block returns it.
-     - O2, variant scoring and forward in every engine
+       ``pl_ready`` low 10% of cycles, then set ``pick`` (T 12, cap 1). Then
+       set ``forward``: shifts t(0,0) = 0 and t(0,1) = 56, errors at row 7
+       lane 3 and row 8 lane 3.
+     - Set ``forward`` holds a codeword with status 0x03, and the block
+       returns it. Every codeword of set ``pick`` stops unconverged at its
+       cap.
+     - O2, variant scoring, forward and lane maximum in every engine
    * - ``+test=list_zero``
      - Set ``list_zero``, soft reads with magnitude-0 bits, and errors with
        every sorted magnitude pattern and rank of the right symbol in every
@@ -276,8 +306,10 @@ Results
 -------
 
 Measured on the RTL with Verilator 5.046. In the sign-off tool's bench check
-the twelve runs took 14.5 s together (the run times of the simulator added
-up). A full build takes about 4 minutes.
+the twelve runs took 16.7 s together (the run times of the simulator added
+up, ``signoff run signoff/ldpc_decoder.toml --only lock,design,bench,coverage
+-j 2 --out build/signoff_mut_bench``), which gave the figures below. A full
+build takes about 4 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -306,13 +338,14 @@ up). A full build takes about 4 minutes.
      - 20 codewords, 2 lost to the core reset
    * - reconfig
      - pass
-     - 32 codewords, 8 inside during the rewrite
+     - 48 codewords, 8 inside during each rewrite
    * - apb_errors
      - pass
      - 5 codewords
    * - forward
      - pass
-     - 129 codewords (128 of set boundary), status 0x03 for set forward
+     - 257 codewords (128 of set boundary, 128 of set pick), status 0x03 for
+       set forward
    * - list_zero
      - pass
      - 38 codewords
@@ -364,42 +397,18 @@ draw was the same.
      - 18 of 20
 
 The RTL changed between the two draws, so four mutants of the second draw are
-new. The survivors of the second draw are listed below.
+new. The engine's own draw (``signoff/ldpc_engine.toml``, mutants in
+``u_engine_0`` only) then caught 28 of 30 over all of its logic (1
+equivalent), where 21 of 30 were caught before, and 13 of 20 in control logic
+against a bar of 14.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Mutant
-     - Reason
-   * - ``ldpc_engine_pick``, bit 1 of the lower lane's score stuck at 0 in
-       ``score[l] > score[k]`` (engine 3)
-     - It shows only when two qualified lanes of one row have equal or nearly
-       equal scores, and then both lanes flip. No set has two qualified lanes in a row at a cap that
-       leaves the loser visible.
-   * - ``ldpc_engine_score``, ``best[0]`` inverted in ``gain_each[best]``
-       (engine 2, lane 0, partner in block row 2)
-     - The gain that it corrupts only orders qualified lanes, because
-       qualification is taken from the right candidate. It needs a boundary
-       row with a second qualified lane, decoded with a cap of 1.
-   * - ``ldpc_engine``, ``read_next`` stuck at 1 when iterating stops
-       (engine 0)
-     - One extra bank read while the engine waits for unload credits. No
-       output uses its data.
-   * - ``ldpc_engine``, ``read_q`` loaded with ``read_next`` in reset
-       (engine 6)
-     - Bank reads during a core reset. No output uses their data.
-
-The engine's own draw (``signoff/ldpc_engine.toml``, mutants in ``u_engine_0``
-only) catches 28 of 30 over all of its logic (1 equivalent), where 21 of 30
-were caught before. Its control draw stays at 13 of 20 against a bar of 14.
-
-Each of the seven control survivors was switched on in the tool's mutant build
-of the bench, and signatures of the outputs of engine 0 and of the block ports
-were taken in every cycle of all twelve runs. Six leave the engine's outputs
-unchanged. The lost reset of ``unload_m`` changes ``out_data`` in the resets
-run, and the block ports are unchanged in every case. The tool's proof leaves
-the engine's inputs free, so it cannot settle them, but the top never drives
-the inputs that would show them.
+Each of the seven control survivors of the engine was switched on in the
+tool's mutant build of the bench, and signatures of the outputs of engine 0
+and of the block ports were taken in every cycle of all twelve runs. Six leave
+the engine's outputs unchanged. The lost reset of ``unload_m`` changes
+``out_data`` in the resets run, and the block ports are unchanged in every
+case. The tool's proof leaves the engine's inputs free, so it cannot settle
+them, but the top never drives the inputs that would show them.
 
 .. list-table::
    :header-rows: 1
@@ -407,8 +416,8 @@ the inputs that would show them.
    * - Engine mutant
      - Why the block ports cannot show it
    * - Enable of bank 0 stuck at 1, ``read_q`` stuck at 1
-     - Extra bank and decision reads. Stage M still takes data only when
-       ``iterate_a`` or ``unload_a`` is set, and those cycles read as before.
+     - Extra bank and decision reads, whose data no stage takes. The macro
+       models now catch them (Pick set and macro model check).
    * - Lost reset of ``load_q``
      - The bus tap clears ``bus_load`` in the first cycle of a core reset,
        before the engine's reset register falls, and it stays low after the
@@ -416,16 +425,142 @@ the inputs that would show them.
    * - Lost reset of ``unload_m``
      - ``out_data`` takes one more beat in the first reset cycle. The return
        tap masks ``out_data`` with ``out_valid``, which is reset.
-   * - ``load_last_q`` stuck at 1 in the load of ``framing_flag``
-     - The flag is also loaded on earlier rows, but the last row sets it
-       before unload reads it.
    * - ``cfg_write_q`` stuck at 1 in the load of T and the cap
      - The loader changes ``cfg_threshold`` and ``cfg_cap`` only in a table
        copy, which starts with every engine idle and ends before a codeword
        is taken.
+   * - ``load_last_q`` stuck at 1 in the load of ``framing_flag``, the unload
+       test stuck at 1 in the load of ``status_hold``
+     - See Remaining survivors.
+
+Pick set and macro model check
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The four survivors of the second draw at the top level were a comparator bit
+of the lane maximum (``ldpc_engine_pick`` of engine 3, bit 1 of lane 0's
+score stuck at 0 in ``score[l] > score[k]``), the gain select of one variant
+score (``ldpc_engine_score`` of engine 2, lane 0, partner in block row 2,
+``best[0]`` inverted in ``gain_each[best]``), and two faults that make an
+engine read its memories in every cycle out of reset. In the tool's mutant
+netlist, ``read_next`` stuck at 1 in engine 0 (given as the value after the
+stop test of the iterate phase) drives ``read_next`` high in every cycle, and
+``read_next`` stuck at 1 in the reset mux of ``read_q`` in engine 6 sets
+``read_q`` in every cycle out of reset. Two additions answer them:
+
+* Set ``pick`` (T 12, cap 1, 128 codewords) is played in the forward run after
+  set ``boundary``, so codeword n is decoded by engine n mod 8. Every error
+  is isolated from the others in its checks and has a row of its own. Each
+  engine's 16 codewords hold every pair of lanes at each of six pairs of
+  gains for the lower and the higher lane (14 and 15, 14 and 13, 16 and 16,
+  13 and 13, 13 and 14, 13 and 16). Between them these pairs send every
+  single-bit fault of an operand of either lane comparator of
+  ``ldpc_engine_pick`` to another winner, except stuck-at-1 faults of the
+  qualified bit of either score and of bits 2 and 3 of the lower lane's
+  score, which no gain from 13 to 16 can show. The codewords also hold each
+  of the 32 lane and block row combinations of the main code's variant
+  pairs twice, with a second qualified lane in the partner row. The variant
+  lane beats it once (gain 15 against 14, its right symbol behind a
+  candidate of cost 0) and loses to it once (gain 14 against 15, its right
+  symbol at rank 1). A gain taken from another alternative then reads as 0
+  in the first case and as 29 to 31 in the second, and the wrong lane wins.
+  The cap of 1 leaves the lane that loses a row wrong in the payload, and
+  every codeword ends unconverged (status 0x02).
+* The macro models check that no word is read before it has been written
+  (Testbench, Macro models). An engine that reads while idle reads word 0
+  before its first load.
+
+Before the full check, the two datapath faults were also confined to their
+instances in a copy of the RTL and selected by plusarg. The comparator fault
+fails the forward run with lane 0 against each of lanes 1 to 7 of engine 3,
+and the gain select fault fails it in every lane and variant of engine 2 (32
+instances). The bank 0 enable and ``read_q`` stuck at 1 in engine 0 fail all
+twelve runs at 36 to 37 ns, from zero and from all-ones start states.
+Without a mutant, the twelve runs pass from zero, all-ones and random start
+states with the new models, and so do the three runs of ``ldpc_engine_tb``,
+the four-state reset check and the flip commit bound check (COMMIT PASS,
+largest latency 5 cycles, 5,221 flips).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Bar
+     - Before
+     - After
+   * - ``ldpc_decoder``, all modules
+     - 26 of 30
+     - 28 of 30 (2 equivalent)
+     - 30 of 30 (2 equivalent)
+   * - ``ldpc_decoder``, control logic
+     - 14 of 20
+     - 18 of 20
+     - 20 of 20
+   * - ``ldpc_engine``, all modules
+     - 26 of 30
+     - 28 of 30 (1 equivalent)
+     - 28 of 30 (1 equivalent)
+   * - ``ldpc_engine``, control logic
+     - 14 of 20
+     - 16 of 20
+     - 18 of 20
+   * - ``ldpc_engine``, control logic, block bench alone (binds at a
+       release)
+     - 14 of 20
+     - 13 of 20
+     - 15 of 20
+
+Both columns come from ``signoff run CONFIG --only mutants -j 1 --out DIR``
+with the default draw, before and after the additions. ``DIR`` is
+``build/signoff_mut_before_top`` and ``build/signoff_mut_after_top`` for
+``signoff/ldpc_decoder.toml``, and ``build/signoff_mut_before_engine`` and
+``build/signoff_mut_after_engine`` for ``signoff/ldpc_engine.toml``. The
+release figure is the tool's note on the design's own bench alone (65.0 % and
+75.0 %). In the after runs the comparator and gain select faults fail the
+forward run. The other four fail the framing run, the top's two at 51 ns on
+a read of word 0 of the decision memory and the engine's two at 37 ns on a
+read of word 0 of bank 0. The same draw at the top level with the bench
+check (``signoff run signoff/ldpc_decoder.toml --only lock,design,bench,coverage
+-j 2 --out build/signoff_mut_bench``) passes every run, and coverage stays at
+100 % of lines and branches.
+
+Remaining survivors
+~~~~~~~~~~~~~~~~~~~
+
+Both are in the engine's control draw. The after run of
+``signoff/ldpc_engine.toml`` lists them as survived, with every run of both
+benches passing. Each was also switched on alone in ``u_engine_0`` in the
+plusarg-selected copy of the RTL, and passed all twelve runs of the block
+bench from zero and from all-ones start states (24 runs each).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no input that the top gives can show it
+   * - ``load_last_q`` stuck at 1 in the load of ``framing_flag``
+     - The flag also takes ``bus_framing`` of every earlier row, not only of
+       the last. It is read only into ``status_hold``, which loads only in
+       the unload phase, and the last row of every codeword writes the right
+       value before unload starts. A row reaches the engine in the unload
+       phase only against the dispatch rule, because the next codeword's
+       first row comes in the cycle after the last unload read (Interface,
+       Engine partition ports), when the phase is already idle.
    * - The unload test stuck at 1 in the load of ``status_hold``
-     - One more load in the first idle cycle, before the next codeword's
-       first row reaches the syndromes, so the value is the same.
+     - ``status_hold`` then loads in every cycle. The only extra load before
+       ``out_status`` takes it with the last beat is in the first idle cycle
+       after the last unload read. Its inputs are registers, which change
+       then only on a configuration write reaching the engine's input
+       register 3 edges after ``busy`` falls. The table loader starts only
+       when every engine is idle (Specification, Register block and table
+       loader), and its first ``cfg_write`` reaches an engine's input
+       register 6 edges after that engine's ``busy`` register fell (return
+       registers at the column and the centre, the loader's start and write
+       registers, the column tap and the input register).
+
+The engine's draw over all of its logic keeps two survivors that the pick set
+does not reach: ``zero[3]`` stuck at 0 in ``satisfied_before`` of lane 0,
+variant 4, and ``flip_lane[4]`` inverted in the variant hit of lane 7. That
+draw stays at 28 of 30 against a bar of 26.
 
 Engine testbench
 ----------------
@@ -435,8 +570,8 @@ the top never gives: a reset of one cycle in the middle of an unload, rows
 driven through the release of a reset, a configuration written while the
 engine is idle, and credits held back for 14 x 256 cycles and then given at
 15% of cycles. It is listed as an ``[[extra_bench]]`` of the engine's sign-off
-configuration, which builds it with the engine RTL, so it counts for the
-mutants and coverage but not at a release.
+configuration, which builds it with the engine RTL and the macro models, so
+it counts for the mutants and coverage but not at a release.
 
 .. list-table::
    :header-rows: 1
@@ -453,26 +588,17 @@ mutants and coverage but not at a release.
        ``out_status`` low in reset, no ``busy`` or ``out_valid`` after it
        without a first row.
 
-The three runs pass on the RTL from zero, all-ones and random start states.
-With the bench, the engine's control draw is 16 of 20. The lost resets of
-``load_q`` and ``unload_m`` and ``cfg_write_q`` stuck at 1 are caught by the
-resets run. Four survive:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Engine mutant
-     - Why the engine ports cannot show it
-   * - Enable of bank 0 stuck at 1, ``read_q`` stuck at 1
-     - The extra reads repeat the address of the last read with no write
-       between, so only the macro pins change.
-   * - ``load_last_q`` stuck at 1 in the load of ``framing_flag``
-     - Only rows sent against the dispatch rule (a first row within 5
-       edges of the end of unload) would show it.
-   * - The unload test stuck at 1 in the load of ``status_hold``
-     - Shown only by a configuration write exactly 3 edges after ``busy``
-       falls. The interface gives no minimum for that delay, so the bench
-       writes at 5 edges, as the dispatcher does.
+The three runs pass on the RTL from zero, all-ones and random start states,
+with the macro models' check in place. With both benches, the engine's
+control draw is 18 of 20. The lost resets of ``load_q`` and ``unload_m`` and
+``cfg_write_q`` stuck at 1 are caught by the resets run, and the bank 0
+enable and ``read_q`` stuck at 1 by the macro models in the block bench. The
+two survivors are those of Mutants, Remaining survivors. The engine bench
+shows neither: ``load_last_q`` needs rows sent against the dispatch rule (a
+first row within 5 edges of the end of unload), and the ``status_hold`` test
+needs a configuration write exactly 3 edges after ``busy`` falls, where the
+interface gives no minimum for that delay and the bench writes at 5 edges,
+as the dispatcher does.
 
 The bench does not catch ``busy`` falling one edge late, and its upper bound
 on busy time (256 x (N + 2) + 3 cycles) was never seen to fail. The lost reset

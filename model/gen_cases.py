@@ -417,6 +417,175 @@ def place_pair(rng, word, table, reads, pair):
     return False
 
 
+def fix_read(rng, right, cost, rank=None, cheap_ahead=False):
+    """Soft read of one isolated error whose fix costs cost, at the given rank
+    of the list or at any rank that the magnitudes allow. With cheap_ahead the
+    candidate just ahead of the right symbol costs 0."""
+    for _ in range(20):
+        for choice in ([rank] if rank else rng.permutation((1, 2, 3))):
+            read = single_error(rng, right, cost, int(choice))
+            if read is None:
+                continue
+            if cheap_ahead and candidate_lists([read])[0][int(choice) - 1][1] != 0:
+                continue
+            return read
+    return None
+
+
+# gains of the lower and the higher lane of a pair in one row. Together they
+# take every single-bit fault of either lane comparator of ldpc_engine_pick
+# to a different winner
+PICK_GAINS = ((14, 15), (14, 13), (16, 16), (13, 13), (13, 14), (13, 16))
+
+
+def pick(main):
+    """Rows with two qualified lanes at T = 12 and a cap of 1, so the lane that
+    loses the row stays wrong in the payload. Codeword n goes to engine n mod 8
+    when the set follows a core reset. Each engine gets every lane pair at
+    each gain pair of PICK_GAINS, and at every variant pair of the code (lane
+    and block row of the partner) a second qualified lane in the partner row,
+    once above and once below the lane that needs the variant."""
+    case = CaseSet("pick", main, 12, 1)
+    rng = np.random.default_rng(1015)
+    table = main.table
+
+    variant_pairs = {}
+    for kind, first, second in boundary_pairs(table, LANES):
+        if kind != "variant" or second < CIRCULANT:
+            continue
+        shared = dict(table.edges[first]).keys() & dict(table.edges[second]).keys()
+        if len(shared) == 1:
+            block_row = shared.pop() // CIRCULANT
+            variant_pairs.setdefault((second % LANES, block_row), []).append((first, second))
+
+    words = []
+    for engine in range(8):
+        items = [("pick", low, high, gains) for low in range(LANES) for high in range(low + 1, LANES)
+                 for gains in PICK_GAINS]
+        items += [("variant", key, second_wins) for key in sorted(variant_pairs) for second_wins in (True, False)]
+        items = [items[n] for n in rng.permutation(len(items))]
+        engine_words = []
+        for _ in range(100):
+            if not items:
+                break
+            reads, placed, winners, losers = place_items(rng, main, table, items, variant_pairs)
+            if not placed:
+                raise RuntimeError("pick: engine %d has %d items that do not fit" % (engine, len(items)))
+            result = case.decode(reads)
+            flipped = {LANES * row + lane for _, row, lane, _ in result.flips}
+            if result.converged or flipped != winners or flipped & losers:
+                continue
+            items = [item for item in items if item not in placed]
+            engine_words.append(reads)
+        if items:
+            raise RuntimeError("pick: engine %d has %d items left" % (engine, len(items)))
+        words.append(engine_words)
+
+    rounds = max(len(group) for group in words)
+    for group in words:
+        group.extend(group[:rounds - len(group)])
+    for round_number in range(rounds):
+        for engine in range(8):
+            case.add(words[engine][round_number])
+    return case
+
+
+def place_items(rng, main, table, items, variant_pairs):
+    """Clean reads of a fresh codeword with as many items as fit, every error
+    isolated from the others in its checks and every item in rows of its own.
+    Returns the reads, the items placed and the symbols that must flip and
+    must not flip in iteration 1."""
+    word = main.encode(rng)
+    reads = clean_reads(word)
+    used_checks = set()
+    used_rows = set()
+    placed = []
+    winners = set()
+    losers = set()
+
+    def free(symbols):
+        checks = {check for symbol in symbols for check, _ in table.edges[symbol]}
+        if len(checks) != 4 * len(symbols) or checks & used_checks:
+            return None
+        return checks
+
+    for item in items:
+        if item[0] == "pick":
+            _, low, high, gains = item
+            for row in rng.permutation(SYMBOLS // LANES):
+                row = int(row)
+                symbols = (LANES * row + low, LANES * row + high)
+                checks = free(symbols)
+                if row in used_rows or checks is None:
+                    continue
+                new = [fix_read(rng, int(word[symbol]), 16 - gain) for symbol, gain in zip(symbols, gains)]
+                if None in new:
+                    continue
+                for symbol, read in zip(symbols, new):
+                    reads[symbol] = read
+                used_checks |= checks
+                used_rows.add(row)
+                placed.append(item)
+                winner = 0 if gains[0] >= gains[1] else 1
+                winners.add(symbols[winner])
+                losers.add(symbols[1 - winner])
+                break
+        else:
+            _, key, second_wins = item
+            options = variant_pairs[key]
+            for n in rng.permutation(len(options)):
+                first, second = options[int(n)]
+                rows = {first // LANES, second // LANES}
+                checks = {check for symbol in (first, second) for check, _ in table.edges[symbol]}
+                if rows & used_rows or checks & used_checks:
+                    continue
+                rival = None
+                for lane in rng.permutation(LANES):
+                    other = second - second % LANES + int(lane)
+                    other_checks = {check for check, _ in table.edges[other]}
+                    if other != second and not other_checks & (checks | used_checks):
+                        rival = other
+                        checks |= other_checks
+                        break
+                if rival is None:
+                    continue
+                new = variant_reads(rng, word, table, first, second, second_wins)
+                rival_read = fix_read(rng, int(word[rival]), 2 if second_wins else 1)
+                if new is None or rival_read is None:
+                    continue
+                reads[first], reads[second] = new
+                reads[rival] = rival_read
+                used_checks |= checks
+                used_rows |= rows
+                placed.append(item)
+                winners.add(first)
+                winners.add(second if second_wins else rival)
+                losers.add(rival if second_wins else second)
+                break
+    return reads, placed, winners, losers
+
+
+def variant_reads(rng, word, table, first, second, second_wins):
+    """Reads of a variant pair. The first error costs 0 (gain 12), and the two
+    do not cancel in their shared check. The second costs 1 behind a candidate
+    of cost 0 when it must win its row, and 2 at rank 1 when it must lose, so
+    that a gain taken from the wrong alternative shows as 0 or as 29 to 31."""
+    shared = (dict(table.edges[first]).keys() & dict(table.edges[second]).keys()).pop()
+    for _ in range(50):
+        first_read = fix_read(rng, int(word[first]), 0)
+        if second_wins:
+            second_read = fix_read(rng, int(word[second]), 1, 2, cheap_ahead=True)
+        else:
+            second_read = fix_read(rng, int(word[second]), 2, 1)
+        if first_read is None or second_read is None:
+            continue
+        first_term = GF_MUL[dict(table.edges[first])[shared]][int(word[first]) ^ hard_decision(first_read)]
+        second_term = GF_MUL[dict(table.edges[second])[shared]][int(word[second]) ^ hard_decision(second_read)]
+        if first_term != second_term:
+            return first_read, second_read
+    return None
+
+
 def order(main):
     case = CaseSet("order", main, THRESHOLD_RESET, CAP_RESET)
     rng = np.random.default_rng(1005)
@@ -450,6 +619,7 @@ def generate(root):
         forward(),
         boundary(main),
         exact_threshold(main),
+        pick(main),
         list_zero(main),
         plain("gap", main, 1012, 16),
         order(main),

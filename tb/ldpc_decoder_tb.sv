@@ -1197,7 +1197,19 @@ module ldpc_decoder_tb;
     wait_drain(slot_count[1] * 256 * (config_cap(1) + 3) + 4000);
     payload_stall_percent = 0;
 
+    // two qualified lanes in a row, the loser left wrong by the cap of 1
     disable_block();
+    if (load_set(1, "pick", 1'b1)) begin
+      for (int i = 0; i < slot_count[1]; i++)
+        if (case_expected_status(1, i) != 7'(config_cap(1) << 1))
+          fail($sformatf("pick case codeword %0d has status 0x%02h, the run needs every codeword unconverged at its cap",
+                         i, case_expected_status(1, i)));
+      configure(1);
+      expect_engine_zero("pick");
+      send_set(1, slot_count[1]);
+      wait_drain(slot_count[1] * 256 * (config_cap(1) + 3) + 4000);
+      disable_block();
+    end
     run_simple(1);
   endtask
 
