@@ -9,3 +9,5 @@ Puducherry-LDPC
    model
    verification
    design_review
+   handoff
+   rebank
