@@ -603,13 +603,53 @@ inside an engine of 138.24 x 129.6 um.
      - 10.368 um (the column pitch is rounded to 0.432 um)
    * - Spine s
      - 31 um
-     - 32.94 um (2(w - h) + 1.5c = 32.83 um, rounded up to whole rows)
+     - 32.94 um (2(w - h) + 1.5c = 32.83 um, rounded up to whole rows), of
+       which the port strip takes 6.48 um, leaving 26.46 um
    * - Block
      - 470 x 235 um
      - 584.28 x 292.14 um
    * - Top cells
      - 15,000
      - 31,824 placed, 24.5% of the spine's rows
+
+Size
+~~~~
+
+The planned size is corrected to the measured one at LANES = 8. The engine
+synthesizes to 44,373 cells and ends at 51,679 after placement, scan, the
+clock tree and repair (run engine 9), and the top ends at 33,646 (run
+decoder 9), so the block holds 447,078 cells without taps, fill and decap,
+against the plan's 24,000, 15,000 and 207,000. The block is built at
+LANES = 8 because the throughput needs it. At LANES = 4 an iteration takes
+512 cycles and the block takes a six-iteration codeword every 448 cycles
+instead of 256. A 4-lane engine was not built, so its cell count is only an
+estimate from the breakdown of the 8-lane one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Plan (cells)
+     - Measured at LANES = 8 (cells)
+   * - Engine
+     - 24,000
+     - 44,373 synthesized, 51,679 final
+   * - Top
+     - 15,000
+     - 33,646 final
+   * - Block
+     - 207,000
+     - 447,078
+
+Port strip
+~~~~~~~~~~
+
+The north row stands 6.48 um below the north edge. The strip between them
+holds rows only under the north pins, 10 um beyond the first and the last
+pin, and takes the stream ports' input buffers and output drivers and the
+repeaters of their wires, but no register. Each port wire is then a short
+drop from its M7 pin, and a buffer drives the long wire to the spine. The
+channels hold no cells.
 
 Spine
 ~~~~~
