@@ -29,15 +29,21 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 # repair and sign-off keep the slew at each engine input, the clock's too, at
 # 300 ps or less; the 20 ps up to the cells' limit of 320 ps are left to the
 # wire from an engine pin to its port buffer. The flow's constraints
-# (ldpc_engine_flow.sdc) set ldpc_input_slew, and the flow then repairs and
-# times the engine with that slew at every input. Sign-off wants a driving
-# cell at every input and reads this file without it: there a BUFx4 drives
-# each input, and scripts/engine_inputs.sh times the final engine with the
-# 300 ps. The top's wires and return registers loaded the engine's outputs
-# with at most 26.5 fF (out_valid of u_engine_3) on the slow extraction of
-# run decoder 9; the engine drives 30 fF at every output.
+# (ldpc_engine_flow.sdc) set ldpc_input_slew, and the flow then times setup
+# with that slew at every data input and hold with a BUFx4 driving it, the
+# fastest edge the top gives. The clock takes the one slew for both, since
+# early and late edges of it would count its slew twice. Sign-off wants a
+# driving cell at every input and reads this file without ldpc_input_slew:
+# there a BUFx4 drives each input, and scripts/engine_inputs.sh times the
+# final engine with the 300 ps. With the slow edge for hold too, the flow saw
+# 4 ps more hold slack at eight bus_row inputs than sign-off (run engine 10).
+# The top's wires and return registers loaded the engine's outputs with at
+# most 26.5 fF (out_valid of u_engine_3) on the slow extraction of run decoder
+# 9; the engine drives 30 fF at every output.
 if {[info exists ldpc_input_slew]} {
-  set_input_transition $ldpc_input_slew [all_inputs]
+  set_input_transition -max $ldpc_input_slew [all_inputs -no_clocks]
+  set_driving_cell -min -lib_cell BUFx4_ASAP7_75t_L [all_inputs -no_clocks]
+  set_input_transition $ldpc_input_slew [get_ports clk]
 } else {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_L [all_inputs]
 }
