@@ -547,3 +547,42 @@ decoder 9 (variant ``d9e``) flat timing passes in both modes at both
 corners: setup +1.8 ps (inside the engines), hold +11.3 ps (slow) and
 +0.4 ps (fast). The top's registers are clocked 3 ps after the engines' mean
 at slow (489.1 against 486.1 ps).
+
+Runs decoder 12 and 13: the port strip
+--------------------------------------
+
+In decoder 9 each north stream port's first cell stood in the spine, one
+engine height from its M7 pin, and the port wire ran down an engine margin on
+M3 (sr_last: 5.4 kohm and 37 fF at SS, sr_data[64] 393 ps at its input
+buffer). Nothing could be placed near the pins. The north row now stands
+6.48 um below the north edge, and the strip above it has rows only under the
+pins (x 260.48 to 324.26 um). The spine gives up that height and keeps
+26.46 um; the outline, the pin order and the plain channels are unchanged.
+
+In decoder 12 the strip had no other guard, and global placement put 95 port
+registers and 72 gates in it beside the port buffers, which would have
+carried a clock branch up there. flow/scripts/port_strip.tcl now runs after
+global placement: it sets each port buffer under its pin and sends every
+other cell that would legalize into the strip to the spine's north row.
+
+Decoder 13 (engine 10's views, 12 threads) placed 142 port buffers and 46
+wire buffers in the strip and no register, with 333 cells sent to the spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Decoder 9
+     - Decoder 13
+   * - Placement: setup at SS (ps)
+     - +118.5
+     - +61.5
+   * - Spine rows, utilization
+     - 17,984 um2, 24.6%
+     - 14,542 um2, 31.0%
+   * - Global routing: overflow, setup, hold (ps)
+     - none, +46.6, +10.0
+     - none, +42.3, +10.0
+   * - Slew repair at global route
+     - not recorded
+     - 146 violations at 70% of the limit, repaired

@@ -269,3 +269,50 @@ mutants row was removed from ``signoff/pending``): SIGNOFF PASS, 27 checks.
 The control draw is 16 of 20 with both benches and 65% by the block bench
 alone, which binds at a release
 (``runs/reports/ldpc_engine_signoff.txt``).
+
+Run engine 10: the top's input slew
+-----------------------------------
+
+The engine's inputs were timed from a BUFx4, whose edge at an input pin is
+about 40 ps, while the top promises only the 300 ps of the engine's views.
+Engine 10 was built from synthesis (``ENGINE_VARIANT=e10``, 8 threads) with
+the flow's constraints in ``flow/sdc/ldpc_engine_flow.sdc``, which give every
+input 300 ps, and 30 fF at every output (the top's worst engine output load
+on decoder 9 was 26.5 fF). Synthesis gave the netlist of engine 9 byte for
+byte.
+
+``scripts/engine_inputs.sh`` times a final engine on sign-off's extraction
+with 300 ps at every input. On engine 9 it fails at SS (setup -3.5 ps on the
+scan_en paths), which is the failure on a bad input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Engine 9
+     - Engine 10
+   * - Flow, final report: setup at SS, hold at FF (ps)
+     - +1.8, +3.7
+     - +4.9, +5.2
+   * - Sign-off hold at FF (ps)
+     - +5.6
+     - -4.0 on 8 of 14,347 endpoints (bus_row[199] to load_row_q[199])
+   * - 300 ps inputs (``engine_inputs.sh``): setup at SS, hold at FF (ps)
+     - -3.5, not run with the corrected constraints
+     - +4.9, -4.5
+   * - Register clock pin slew at TT (ps)
+     - not checked in the flow
+     - 28.6 (``clock_slew_typical.tcl``)
+
+The hold miss is the flow's own doing. With 300 ps on both edges, the flow
+saw the input hold paths with a slow edge, and sign-off's BUFx4 gives a fast
+one. The constraints now time setup with 300 ps (``-max``) and hold with a
+BUFx4 (``-min``) at every data input, and give the clock one slew of 300 ps,
+since a slow late and a fast early clock edge counted its slew twice (a first
+try with both edges split read hold -16 ps). Engine 10 was not rebuilt with
+them. Its ECO by threshold swaps on the corrected constraints saw hold
+-1.9 ps at FF and took it to +0.3 ps with two cells to RVT. It adds no
+buffer, and sign-off then read hold -1.7 ps at FF on 8 endpoints (worst
+cfg_threshold[4] to cfg_threshold_q[4], 4.9 ps in all), so engine 10 is not
+signed off. The tree step's hold repair on the corrected constraints needs a
+rebuild from the tree.

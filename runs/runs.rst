@@ -269,6 +269,36 @@ the last column give the cause and the reports.
      - 0
      - same netlists and DEF as engine 9 and decoder 9 (``d9e``)
      - ldpc_decoder_route
+   * - engine 10
+     - afcab35; flow of c1d937b (300 ps inputs, 30 fF outputs)
+     - GDS, threshold ECO, sign-off
+     - +4.9 (flow, SS)
+     - 0
+     - -1.7 after the ECO, -4.0 before (sign-off, FF, 8 endpoints)
+     - 0
+     - 0
+     - die 138.24 x 129.6 um, 51,225 cells
+     - ldpc_engine_route
+   * - decoder 12
+     - afcab35; port strip without the step that keeps registers out
+     - placement, stopped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 95 registers and 72 gates in the port strip
+     - ldpc_decoder_route
+   * - decoder 13
+     - afcab35; flow of 017aee9 on engine 10's views, 12 threads
+     - global routing; detailed routing
+     - +42.3 (SS, global route)
+     - 0
+     - +10.0 (global route)
+     - 0 (14.6% used)
+     - see ldpc_decoder_route
+     - die 584.3 x 292.1 um, 35,369 cells after the tree
+     - ldpc_decoder_route
 
 Figures of engines 6 to 9 and decoders 5 to 8 are with extracted parasitics and
 propagated clocks; the earlier rows are placement estimates. Report excerpts

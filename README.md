@@ -20,7 +20,7 @@ detailed-routing violation, and `make signoff` rebuilds and checks both from
 a clean checkout. The engine is SIGNOFF PASS (run engine 9, built
 again from a clean start with the same figures; with its own bench as an
 extra bench; at a release, where only the block bench counts, its control
-mutants are 13 of 20 and stay open). The top (run decoder 9) now meets setup
+mutants were 13 of 20; with the bench of 3dbb574 they are 15 of 20, over the bar of 14). The top (run decoder 9) now meets setup
 and hold at every corner and mode (setup +50.1 ps, hold +0.4 ps), and flat
 timing with all eight engines passes. Its sign-off run passed 25 checks;
 open are the slew limit on 58 pins at SS (the input buffers of north stream
@@ -28,6 +28,15 @@ ports and routed nets in the spine), the clock slew limit at TT on 4 pins,
 and the DRC markers on the kit macros' supply pins inside the engines,
 which the sign-off's deck does not recognise there (a `tool:` row). The RTL is frozen at commit 97f5046 with one change since (afcab35, from the crossings
 report).
+
+These signed-off figures are of the flow of 2e2d8cb. The flow at this
+commit differs: the engine is built for the 300 ps input slew that its views
+promise and 30 fF at its outputs, the top has a port strip under the north
+pins, clock slew is checked at TT on the stage reports, and `make views`
+writes the hand-off views. Its runs (engine 10, decoders 12 and 13) are not
+signed off: engine 10's sign-off misses hold at FF by 1.7 ps on eight
+inputs after its ECO, and decoder 13 reached detailed routing in this
+record (see Open).
 
 ## Targets
 
@@ -64,6 +73,7 @@ are not in these figures.
 | Flip commits within 7 cycles | 5 cycles, 5,221 flips | `scripts/commit_bound.sh` | met |
 | Flat timing of the top with eight engines | setup +1.8 ps (inside the engines), hold +11.3 ps (slow) and +0.4 ps (fast), both modes; top registers 3 ps after the engines' mean arrival at slow (489.1 against 486.1 ps) | `scripts/flat_timing.sh`, engine 9, decoder 9 | met |
 | Block 2:1 | 584.28 x 292.14 um | decoder 9 | met |
+| Die area at most 18,000 um2 (engine) and 173,500 um2 (top) | 17,916 um2 and 170,692 um2 | engine 9, decoder 9 and 13 | met |
 | Streams north, APB and clocks south, on M7 | pin order and sides checked on the final top | `scripts/check_layout_targets.py`, decoder 9 | met |
 | Engine utilization 53%, aspect 1:1 to 1:1.6 | 52.8% placed, 56.5% final; 138.24 x 129.6 um (1:1.07) | engine 9 | met |
 | Channels at most 12 um | 10.368 um | decoder 9 | met |
@@ -74,54 +84,52 @@ are not in these figures.
 | One codeword every 256 cycles (six iterations or fewer) | 256.00 cycles | bench workload | met |
 | 2,048 cycles an iteration over the lanes | 256 x 8 = 2,048 | bench workload | met |
 | Mean of six iterations | 274.3 cycles a codeword | bench mean_six | known limitation of in-order return |
-| Cells: 24,000 an engine, 15,000 at the top, 207,000 in all | engine 44,373 synthesized, 51,679 final; top 33,646 final; 447,078 in all (without taps, fill and decap) | engine 9, decoder 9 | over the plan; `size` passes at both levels |
+| Cells: 24,000 an engine, 15,000 at the top, 207,000 in all | engine 44,373 synthesized, 51,679 final; top 33,646 final; 447,078 in all (without taps, fill and decap) | engine 9, decoder 9 | over the plan; `size` passes at both levels. The block is built at 8 lanes, since at 4 an iteration takes 512 cycles and a six-iteration codeword comes every 448 cycles instead of 256; the 4-lane count is an estimate and was not built (Specification, Floorplan) |
 | Testbench, gate-level runs | top 16 of 16 bench items, gatesim 24 of 24 at both levels | engine 9, decoder 9 | met |
 | Coverage | lines and branches 100% at both levels | CI, decoder 9 | met |
-| Mutants | top 28 of 30, control 18 of 20 (decoder 9); engine 28 of 30, control 13 of 20 by the block bench and 16 of 20 with the engine's bench | engine 9 | engine passes; control open at a release |
+| Mutants | top 30 of 30, control 20 of 20; engine 28 of 30, control 15 of 20 by the block bench (bar 14) and 18 of 20 with the engine's bench | `signoff run ... --only mutants -j 1` at 3dbb574 (set pick, read-before-write checks in the macro models) | met at both levels |
 
 ## Open
 
-The open items with their figures are in `signoff/pending`. In short:
+The open items of the signed-off runs are in `signoff/pending`. In short:
 
-- 58 pins are over the 320 ps slew limit at SS (decoder 9). Eight are input
-  buffers of north stream ports, whose wires the router takes down the
-  engines' side margins and the channels on M3 (worst 393 ps); the rest are
-  routed nets in the spine. M7 at three times its width on the port nets
-  broke the RECTONLY rule at the kit's 32 nm via pads, and with M1 to M6
-  obstructed beside the engines global routing overflowed, since the router
-  gives M7 no capacity over the engines (decoder 10); both were taken out.
-  The flow now repairs slew to 70% of the limit (worst cell pin on
-  global-route estimates 252 ps in decoder 10, 322 ps in decoder 9); this
-  has not yet been routed.
-- The engine's views had no slew limit, so nothing at the top looked at the
-  slew into an engine: on sign-off's SS extraction of decoder 9, 643 engine
-  input pins read over 320 ps (worst 869 ps), and inside the engine they
-  drive cells whose limit is 320 ps. The views now carry
-  `default_max_transition` 320 ps, which the top's repair and sign-off read
-  (decoder 11: worst engine input pin 254.8 ps on global-route estimates,
-  not yet routed). The engine's own sign-off still assumes a BUFx4 at each
-  input.
-- Clock slew at TT is 88.1 ps on 4 register clock pins of the list
-  generator against 60 ps (decoder 9). The tree builder clustered a leaf of
-  a gated tree over 130 um of the spine, and the flow checks clock slew at
-  SS and FF only. The tree step now moves a register more than 40 um from
-  its leaf buffer to a nearer leaf of its tree (decoder 10: at most 49.3 ps
-  at TT on placement estimates, not yet routed).
+- 58 pins were over the 320 ps slew limit at SS in decoder 9. Eight are input
+  buffers of north stream ports (worst 393 ps), whose wires ran one engine
+  height down the engines' margins on M3; the rest are routed nets in the
+  spine. The port strip now puts every stream port's buffer under its pin
+  (decoder 13: 142 port buffers and 46 wire buffers in the strip, no
+  register), and the repair targets 70% of the limit; decoder 13 was not
+  signed off in this record, so the routed slews are not yet measured.
+- The engine's views now carry a slew limit of 300 ps at every input, and
+  the engine's flow times its inputs with that slew for setup and a BUFx4
+  for hold (`flow/sdc/ldpc_engine_flow.sdc`). Sign-off requires a driving
+  cell, so it times the BUFx4, and `scripts/engine_inputs.sh` times the
+  300 ps. Engine 10 was built before the hold side was corrected and missed
+  hold at FF by 4.0 ps at sign-off on eight inputs (-4.5 ps in
+  `engine_inputs.sh`); its threshold-swap ECO left -1.7 ps, and the engine
+  needs a rebuild from its tree on the corrected constraints.
+- Clock slew at TT was 88.1 ps on 4 register clock pins in decoder 9. The
+  tree step now moves far registers to a nearer leaf, and
+  `flow/scripts/clock_slew_typical.tcl` fails a stage report over 60 ps at
+  TT (it fails on decoder 9; engine 10 reads 28.6 ps). Not yet measured on a
+  routed top of this flow.
 - The top's 3,602 M4.W.3 markers lie on via pads over the kit macros' M4
   supply pins inside the engines, which the sign-off's deck leaves out only
   at the engine's own level. This is a `tool:` row, and
   `scripts/check_drc_macro_pins.py` stands in for it.
-- The routed ECO that adds cells (`make top-eco-route`) does not yet route
-  clean: on a copy of the engine it stopped with DRT-1231. It is not part of
-  `top-all`.
-- The engine's control draw of the mutants is 13 of 20 at a release; the
-  four survivors of both benches are explained in the verification document.
+- The routed ECO (`make top-eco-route`, `make engine-eco-route`) now routes
+  every signal net again from the global route when it changes a cell,
+  since routing over the old wires stopped with DRT-1231. It has not been
+  run, and it is not part of `engine-all` or `top-all`.
+- The top's timing model is optimistic against flat timing:
+  `scripts/model_vs_flat.sh` on decoder 9 gives 37 misses over 45 ps, up to
+  70.4 ps on scan ports at SS (Integration note).
 - The top's tree builder meets the engines' insertion delay with chains of
   delay buffers ahead of the register tree, so the top's registers are
   clocked late and the clock gates early, which makes the input budgets into
   clock gates tight.
-- The flow of f9e6662 and later (decoders 10 and 11) has not been routed in
-  detail or signed off; `make signoff` at this commit runs it.
+- `make signoff` at this commit runs the new flow, which has not been run in
+  one piece.
 
 ## Tools
 
@@ -135,7 +143,8 @@ Icarus Verilog, KLayout and Python 3 with NumPy.
 | Command | What it does |
 | --- | --- |
 | `make ci` | the test command: model self-test, regenerated cases, four-state reset check, `signoff --only lock,design,bench,mutants,coverage` at both levels, the engine through global placement with its checks, `signoff --early` at both levels, the floorplan settings check |
-| `make signoff` | both levels from a clean start to GDS with their ECO stages, the hand-off views and pictures, then `scripts/signoff_all.sh`: the sign-off of both levels and the own checks (scan shift, four-state on netlists, flat timing, commit bound, block targets, layout targets, engine feed points) |
+| `make signoff` | both levels from a clean start to GDS with their threshold ECO stages, and pictures, then `scripts/signoff_all.sh`: the sign-off of both levels and the own checks (scan shift, four-state on netlists, flat timing, commit bound, block targets, layout targets, engine feed points, engine inputs at 300 ps), then `make views` |
+| `make views` | the hand-off views of both levels in `build/views` from the final databases and sign-off's extraction, with `MANIFEST` (`flow/views.mk`, `scripts/views_manifest.py`) |
 | `make engine-synth engine-floorplan engine-place engine-cts engine-route engine-final engine-eco engine-abstract` | the engine stage by stage, with its views |
 | `make top-synth top-place top-cts top-route top-final top-eco top-abstract` | the top on the engine's views |
 | `make views` | GDS, LEF, Liberty at each corner, netlist, SPEF and SDC of both levels in `build/views/` |
