@@ -586,3 +586,30 @@ wire buffers in the strip and no register, with 333 cells sent to the spine.
    * - Slew repair at global route
      - not recorded
      - 146 violations at 70% of the limit, repaired
+   * - Detailed routing
+     - 0 violations, 73 min on 12 threads
+     - 0 violations, about 2 h on 12 threads beside other runs
+   * - Final report (flow extraction): setup at SS, hold at FF (ps)
+     - +79.6, -1.5 before the ECO
+     - -30.0 (TNS -34.9), +0.1; the ECO found nothing to swap
+   * - Register clock pins over 60 ps at TT (flow extraction)
+     - 4 (88.1 ps, sign-off)
+     - 42 (109.9 ps, u_dispatcher.bus_row[104])
+
+The port wires themselves are now short: sr_last has 152 ohm and 0.18 fF on
+the flow's extraction, where decoder 9 had 5.3 kohm and 35.5 fF on
+sign-off's. The long wire has moved behind the port buffer, and the buffer
+stayed a BUFx2: sr_data[46]'s buffer drives 4.6 kohm and 30.1 fF to
+u_framer.port_data[46] in the spine, which sees 388.5 ps at SS. Seven such
+nets and one output driver are over the 320 ps limit (15 pins in all), and
+the repair on global-route estimates did not see them. The worst setup path
+now runs from sr_valid through its strip buffer and a wire buffer to
+u_framer.sr_ready (-30.0 ps). The port buffers need sizing for the wire they
+drive and the wires an upper layer, and neither was tried.
+
+The TT clock check (``flow/scripts/clock_slew_typical.tcl``) stopped the
+chain at the final report, before the top's views: 42 register clock pins
+read over 60 ps, most of them bus registers of the dispatcher. Decoder 13 was
+not signed off. The picture is ``runs/pictures/ldpc_decoder_d13_final.png``
+and the report lines are in ``runs/reports/ldpc_decoder_d13_final.txt`` and
+``runs/reports/ldpc_decoder_d13_congestion.txt``.

@@ -316,3 +316,10 @@ buffer, and sign-off then read hold -1.7 ps at FF on 8 endpoints (worst
 cfg_threshold[4] to cfg_threshold_q[4], 4.9 ps in all), so engine 10 is not
 signed off. The tree step's hold repair on the corrected constraints needs a
 rebuild from the tree.
+
+``signoff run signoff/ldpc_engine.toml -D variant=e10 -j 5 --record`` after
+the ECO: SIGNOFF FAIL with 27 checks passed and slack failed (setup
++4.9 ps at SS, hold -1.7 ps at FF). Electrical, ir (1.28%), power
+(36.1 mW), drc, lvs, gatesim (24 of 24, with the macro models' new
+read-before-write check) and mutants (28 of 30, control 18 of 20 with both
+benches) pass; the die is 17,916 um2 against the goal of 18,000.

@@ -291,13 +291,13 @@ the last column give the cause and the reports.
      - ldpc_decoder_route
    * - decoder 13
      - afcab35; flow of 017aee9 on engine 10's views, 12 threads
-     - global routing; detailed routing
-     - +42.3 (SS, global route)
-     - 0
-     - +10.0 (global route)
+     - GDS, threshold ECO; the TT clock check failed, not signed off
+     - -30.0 (SS, flow extraction; +42.3 at global route)
+     - -34.9
+     - +0.1 (FF, flow extraction)
      - 0 (14.6% used)
-     - see ldpc_decoder_route
-     - die 584.3 x 292.1 um, 35,369 cells after the tree
+     - 0
+     - die 584.3 x 292.1 um, 35,369 cells final
      - ldpc_decoder_route
 
 Figures of engines 6 to 9 and decoders 5 to 8 are with extracted parasitics and

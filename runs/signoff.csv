@@ -25,15 +25,15 @@ ldpc_engine,bench_lanes,8
 ldpc_engine,bench_mean_six_cycles,274.3
 ldpc_engine,bench_sustained_end_ns,14880.8
 ldpc_engine,bench_sustained_start_ns,1417.8
-ldpc_engine,cell_area_um2,6438.28
+ldpc_engine,cell_area_um2,6410.26
 ldpc_engine,core_area_um2,16777.5
 ldpc_engine,die_area_um2,17915.9
 ldpc_engine,excepted_endpoints,0
 ldpc_engine,exceptions,2
-ldpc_engine,hold_slack_ns,0.005609
+ldpc_engine,hold_slack_ns,-0.001677
 ldpc_engine,period_ns,1.111
-ldpc_engine,power_mw,36.1081
-ldpc_engine,setup_slack_ns,0.001814
+ldpc_engine,power_mw,36.1004
+ldpc_engine,setup_slack_ns,0.004859
 ldpc_engine,synth_cells,44373
 ldpc_engine,timed_endpoints,24137
-ldpc_engine,wire_length_um,248281
+ldpc_engine,wire_length_um,247827

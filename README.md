@@ -35,8 +35,9 @@ promise and 30 fF at its outputs, the top has a port strip under the north
 pins, clock slew is checked at TT on the stage reports, and `make views`
 writes the hand-off views. Its runs (engine 10, decoders 12 and 13) are not
 signed off: engine 10's sign-off misses hold at FF by 1.7 ps on eight
-inputs after its ECO, and decoder 13 reached detailed routing in this
-record (see Open).
+inputs after its ECO, and decoder 13, routed with no violation, misses
+setup by 30.0 ps at SS on the flow's extraction and fails the new TT clock
+check on 42 pins (see Open).
 
 ## Targets
 
@@ -98,8 +99,13 @@ The open items of the signed-off runs are in `signoff/pending`. In short:
   height down the engines' margins on M3; the rest are routed nets in the
   spine. The port strip now puts every stream port's buffer under its pin
   (decoder 13: 142 port buffers and 46 wire buffers in the strip, no
-  register), and the repair targets 70% of the limit; decoder 13 was not
-  signed off in this record, so the routed slews are not yet measured.
+  register), and the repair targets 70% of the limit. The port wires are
+  now short (sr_last 152 ohm and 0.18 fF, against 5.3 kohm and 35.5 fF in
+  decoder 9), but the long wire now follows the port buffer, which stayed a
+  BUFx2: on the flow's extraction of decoder 13, 15 pins are over the limit
+  (worst u_framer.port_data[46] at 388.5 ps behind 4.6 kohm and 30.1 fF),
+  and setup misses by 30.0 ps from sr_valid. Sizing the port buffers and
+  routing their wires higher was not tried.
 - The engine's views now carry a slew limit of 300 ps at every input, and
   the engine's flow times its inputs with that slew for setup and a BUFx4
   for hold (`flow/sdc/ldpc_engine_flow.sdc`). Sign-off requires a driving
@@ -111,8 +117,9 @@ The open items of the signed-off runs are in `signoff/pending`. In short:
 - Clock slew at TT was 88.1 ps on 4 register clock pins in decoder 9. The
   tree step now moves far registers to a nearer leaf, and
   `flow/scripts/clock_slew_typical.tcl` fails a stage report over 60 ps at
-  TT (it fails on decoder 9; engine 10 reads 28.6 ps). Not yet measured on a
-  routed top of this flow.
+  TT (it fails on decoder 9; engine 10 reads 28.6 ps). On routed decoder 13
+  it fails with 42 pins over 60 ps (worst 109.9 ps at the dispatcher's bus
+  registers), so the far-register step is not enough.
 - The top's 3,602 M4.W.3 markers lie on via pads over the kit macros' M4
   supply pins inside the engines, which the sign-off's deck leaves out only
   at the engine's own level. This is a `tool:` row, and
