@@ -136,7 +136,9 @@ The open items of the signed-off runs are in `signoff/pending`. In short:
   clocked late and the clock gates early, which makes the input budgets into
   clock gates tight.
 - `make signoff` at this commit runs the new flow, which has not been run in
-  one piece.
+  one piece. Built as decoder 13 was, it would stop at the top's final
+  report, where the TT clock check fails, before the top's views and the
+  sign-off.
 
 ## Tools
 
