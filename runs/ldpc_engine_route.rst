@@ -323,3 +323,6 @@ the ECO: SIGNOFF FAIL with 27 checks passed and slack failed (setup
 (36.1 mW), drc, lvs, gatesim (24 of 24, with the macro models' new
 read-before-write check) and mutants (28 of 30, control 18 of 20 with both
 benches) pass; the die is 17,916 um2 against the goal of 18,000.
+
+The layout of engine 10 is ``runs/pictures/ldpc_engine_e10_final.png`` and
+its worst hold path at FF is in ``runs/reports/ldpc_engine_e10_worst_hold.txt``.

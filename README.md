@@ -92,7 +92,7 @@ are not in these figures.
 
 ## Open
 
-The open items of the signed-off runs are in `signoff/pending`. In short:
+The open items are in `signoff/pending` (the top's rows from decoder 9, the engine's slack row from engine 10). In short:
 
 - 58 pins were over the 320 ps slew limit at SS in decoder 9. Eight are input
   buffers of north stream ports (worst 393 ps), whose wires ran one engine
