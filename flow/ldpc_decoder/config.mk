@@ -97,6 +97,14 @@ export LDPC_CLOCK_BUFFER_REACH = 10
 # registers more than 40 um from their leaf buffer go to a leaf of the same
 # tree less than half as far (flow/scripts/cts_post.tcl)
 export LDPC_CLOCK_SINK_REACH = 40
+# leaf buffers whose registers see more than this clock slew (ps, slow
+# corner, placement estimate) go up one size (flow/scripts/cts_post.tcl)
+export LDPC_CLOCK_LEAF_SLEW = 40
+# clock gates whose port registers' mean clock arrival is more than this
+# before the clock's mean (ps, slow corner) get delay buffers in front
+# (flow/scripts/cts_post.tcl)
+export LDPC_PORT_SKEW_CLOCK = clk
+export LDPC_PORT_SKEW_GOAL = 10
 # Routing took up to 5 ps of hold at the top in run decoder 5, and flat
 # timing reads hold a few picoseconds worse than the views.
 export HOLD_SLACK_MARGIN = 10
@@ -116,6 +124,18 @@ export LDPC_CLOCK_SLEW_TYPICAL = 60
 export LDPC_VIEW_MAX_TRANSITION = 320
 
 # routing and final report
+# the wires between the port strip and the spine on M4 to M7
+# (flow/scripts/strip_layers.tcl)
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/strip_layers.tcl
+# and port nets longer than this, pin to farthest cell (um); output port
+# buffers farther than this from their pins become DECODER_PORT_BUFFER
+# (flow/scripts/cts_post.tcl, flow/scripts/strip_procs.tcl)
+export LDPC_PORT_WIRE_LAYER_LENGTH = 40
+# corridors between the engines within this of a side's pins lose M3 for
+# global routing, over the gap and this far over each engine's free edge
+# (um; flow/scripts/strip_layers.tcl)
+export LDPC_CORRIDOR_REACH = 30
+export LDPC_CORRIDOR_MARGIN = 3
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_post.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 # M8 and M9 have no resistance in the platform, which stops the drop analysis

@@ -365,8 +365,185 @@ set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 
+# the timer's clock pin of each register, by the register's name, for the
+# two steps below (the top's)
+set ::ldpc_clock_pins [dict create]
+if {[info exists ::env(LDPC_CLOCK_LEAF_SLEW)] || [info exists ::env(LDPC_PORT_SKEW_GOAL)]} {
+  foreach pin [get_pins -hierarchical */CLK] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {$inst ne "NULL"} { dict set ::ldpc_clock_pins [$inst getName] $pin }
+  }
+}
+
+# Buffers of the tree with slow edges at their registers step up to the
+# next size of the tree's buffer list. In run decoder 15 a BUFx8 leaf of the
+# gated list-generator tree drove 27 registers; the slow corner's placement
+# estimate gave 58.0 ps at their clock pins, and sign-off read 68.2 ps at TT
+# on the routed top against the limit of 60. Routing adds to the estimate,
+# so the bar is LDPC_CLOCK_LEAF_SLEW (ps, slow corner, placement estimate).
+
+proc ldpc_register_clock_slew {net} {
+  set worst 0
+  foreach iterm [$net getITerms] {
+    if {![ldpc_is_register_clock $iterm]} continue
+    set pin [dict get $::ldpc_clock_pins [[$iterm getInst] getName]]
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+if {[info exists ::env(LDPC_CLOCK_LEAF_SLEW)]} {
+  set sizes $::env(CTS_BUF_LIST)
+  set upsized 0
+  set kept {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    set index [lsearch -exact $sizes $master]
+    if {$index < 0} continue
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set slew [ldpc_register_clock_slew [$output getNet]]
+    if {$slew <= $::env(LDPC_CLOCK_LEAF_SLEW)} continue
+    if {$index + 1 >= [llength $sizes]} {
+      lappend kept [format "%s %.1f ps" [$inst getName] $slew]
+      continue
+    }
+    set bigger [lindex $sizes [expr {$index + 1}]]
+    $inst swapMaster [[ord::get_db] findMaster $bigger]
+    incr upsized
+    utl::info FLW 958 [format "%s: %s to %s, %.1f ps at its registers" [$inst getName] $master $bigger $slew]
+  }
+  utl::info FLW 958 "$upsized leaf buffers up one size; at the largest size already: [expr {[llength $kept] ? [join $kept {, }] : {none}}]"
+  estimate_parasitics -placement
+}
+
+# Registers on port paths must see their clock near its mean arrival: the
+# port budgets count from the mean, and sign-off holds each such register to
+# 5% of the period from it at every corner. The tree builder balanced the
+# gated tree of the stream's input registers short: in run decoder 15 the
+# 96 registers of u_framer.port_data stood 55 ps before the mean on this
+# stage's estimate at the slow corner, and 68.4 ps before it at SS at
+# sign-off, against 55.6 ps. A clock gate whose port registers' mean arrival
+# is more than LDPC_PORT_SKEW_GOAL (ps, slow corner) before the clock's
+# mean gets buffers of the tree in front of its clock input, one at a time,
+# until it is within the goal. Registers on port paths are the registers at
+# the ends of the timed paths from the inputs and to the outputs whose port
+# delays count on the same clock.
+proc ldpc_gate_of {inst} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} { set input [$inst findITerm CLK] }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} { return "" }
+    set driver [ldpc_driver [$input getNet]]
+    if {$driver eq ""} { return "" }
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+      return [expr {[string match ICG* [[$driver getMaster] getName]] ? $driver : ""}]
+    }
+    set inst $driver
+  }
+  return ""
+}
+
+if {[info exists ::env(LDPC_PORT_SKEW_GOAL)]} {
+  set clock_name $::env(LDPC_PORT_SKEW_CLOCK)
+  set goal $::env(LDPC_PORT_SKEW_GOAL)
+  set registers [dict create]
+  set ends {}
+  # only ports timed on this clock: paths between its registers and ports of
+  # another clock are crossings
+  foreach path_end [find_timing_paths -from [all_inputs -no_clocks] -path_delay max \
+      -group_path_count 100000 -endpoint_path_count 1] {
+    set clock [get_property $path_end startpoint_clock]
+    if {$clock in {"" NULL} || [get_property $clock name] ne $clock_name} continue
+    lappend ends [get_property $path_end endpoint]
+  }
+  foreach path_end [find_timing_paths -to [all_outputs] -path_delay max \
+      -group_path_count 100000 -endpoint_path_count 1] {
+    set clock [get_property $path_end endpoint_clock]
+    if {$clock in {"" NULL} || [get_property $clock name] ne $clock_name} continue
+    lappend ends [get_property $path_end startpoint]
+  }
+  foreach pin $ends {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+    if {![dict exists $::ldpc_clock_pins [$inst getName]]} continue
+    set clocks [get_property [dict get $::ldpc_clock_pins [$inst getName]] clocks]
+    if {$clock_name ni [lmap clock $clocks { get_property $clock name }]} continue
+    dict set registers [$inst getName] $inst
+  }
+  if {[dict size $registers] == 0} {
+    utl::error FLW 968 "no registers on port paths"
+  }
+  proc ldpc_arrival {inst} {
+    return [get_property [dict get $::ldpc_clock_pins [$inst getName]] arrival_max_rise]
+  }
+  set gates [dict create]
+  dict for {name inst} $registers {
+    set gate [ldpc_gate_of $inst]
+    if {$gate ne ""} { dict lappend gates [$gate getName] $inst }
+  }
+  set buffer_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+  set inserted 0
+  dict for {gate_name members} $gates {
+    set gate [$block findInst $gate_name]
+    for {set step 0} {$step <= 12} {incr step} {
+      set mean [mean_clock_arrival $clock_name slow]
+      set sum 0
+      foreach inst $members { set sum [expr {$sum + [ldpc_arrival $inst]}] }
+      set early [expr {$mean - $sum / [llength $members]}]
+      if {$step == 0} {
+        utl::info FLW 959 [format "%s: %d port registers, %.1f ps before the mean %.1f ps" \
+          $gate_name [llength $members] $early $mean]
+      }
+      if {$early <= $goal} break
+      if {$step == 12} {
+        utl::warn FLW 959 [format "%s: still %.1f ps before the mean after 12 buffers" $gate_name $early]
+        break
+      }
+      set clock_input [$gate findITerm CLK]
+      set net [$clock_input getNet]
+      lassign [$gate getLocation] x y
+      set buffer [odb::dbInst_create $block $buffer_master clkbuf_port_delay_$inserted]
+      set delayed [odb::dbNet_create $block clknet_port_delay_$inserted]
+      $delayed setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $delayed
+      $clock_input disconnect
+      $clock_input connect $delayed
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      incr inserted
+      estimate_parasitics -placement
+    }
+    if {$step > 0} {
+      utl::info FLW 959 [format "%s: %d buffers in front, now %.1f ps before the mean" $gate_name $step $early]
+    }
+  }
+  utl::info FLW 959 "[dict size $registers] registers on port paths, [dict size $gates] of them behind clock gates; $inserted delay buffers"
+  if {$inserted > 0} {
+    # the port budgets' reference register follows the new mean
+    read_sdc $::env(LDPC_SDC)
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+  }
+}
+
+# the top's output port buffers far from their pins drive their wires
+# strongly, and the strip's port nets are left alone by the repair
+# (flow/scripts/strip_procs.tcl)
+if {[info exists ::env(DECODER_PORT_STRIP)]} {
+  source $::env(PROJECT_DIR)/flow/scripts/strip_procs.tcl
+  utl::info FLW 972 "[ldpc_strong_far_port_buffers] output port buffers more than $::env(LDPC_PORT_WIRE_LAYER_LENGTH) um from their pins to $::env(DECODER_PORT_BUFFER)"
+  utl::info FLW 973 "[ldpc_hold_port_nets] port nets in the port strip dont_touch"
+  estimate_parasitics -placement
+}
+
 source $::env(PROJECT_DIR)/flow/scripts/repair_timing_scan.tcl
 ldpc_repair_timing
+# the port strip at the top keeps its port buffers alone
+if {[info exists ::env(DECODER_PORT_STRIP)]} {
+  utl::info FLW 969 "[ldpc_keep_strip] cells moved from the port strip to the spine after repair"
+}
 detailed_placement
 check_placement -verbose
 report_worst_slack -max
