@@ -1,7 +1,7 @@
 include flow/common.mk
 
 .PHONY: signoff engine-all top-all views pictures engine-sources engine-report top-report \
-	top-cts top-route top-final top-eco top-eco-route top-abstract
+	top-cts top-route top-final top-eco top-eco-flops top-eco-route top-abstract
 .PHONY: platform engine-synth engine-floorplan engine-place engine-place-report engine-abstract \
 	engine-cts engine-route engine-final engine-eco engine-eco-route \
 	ci-engine-place ci-engine-checks clean-engine
@@ -212,6 +212,23 @@ top-eco-route: $(PLATFORM_STAMP)
 	$(call eco_round,hold,fast,FF)
 	$(call status,ldpc_decoder,after the routed ECO: $(TOP_RESULTS)/6_final.gds)
 
+# registers at the end of hold misses on sign-off's extraction at FF become
+# their RVT twins (flow/scripts/eco_flops.tcl), then the slow corner is
+# checked on its own extraction, and the final report and GDS are made again
+ECO_FLOPS_SPEF = build/ldpc_decoder/eco_spef/$(TOP_VARIANT)/flops
+ECO_FLOPS_HOLD_MARGIN ?= 2
+
+top-eco-flops: $(PLATFORM_STAMP)
+	signoff run signoff/ldpc_decoder.toml -D variant=$(TOP_VARIANT) -D abstract=$(TOP_ENGINE_ABSTRACT) \
+		-D engine_variant=$(ENGINE_VARIANT) --only parasitics --out $(ECO_FLOPS_SPEF)
+	$(call top_orfs,run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_flops.tcl RUN_LOG_NAME_STEM=6_0_eco_flops \
+		ECO_KIND=hold CORNERS=fast ECO_SPEF=$(CURDIR)/$(ECO_FLOPS_SPEF)/parasitics/FF.spef \
+		ECO_HOLD_MARGIN=$(ECO_FLOPS_HOLD_MARGIN))
+	$(call top_orfs,run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_flops.tcl RUN_LOG_NAME_STEM=6_0_eco_flops_check \
+		ECO_KIND=check CORNERS=slow ECO_SPEF=$(CURDIR)/$(ECO_FLOPS_SPEF)/parasitics/SS.spef)
+	$(call top_orfs,do-6_report do-gds)
+	$(call status,ldpc_decoder,after the register ECO: $(TOP_RESULTS)/6_final.gds)
+
 top-report: $(PLATFORM_STAMP)
 	$(call top_orfs,run RUN_SCRIPT=$(CURDIR)/flow/scripts/report_stage.tcl \
 		RUN_LOG_NAME_STEM=report_$(STAGE) REPORT_ODB=$(STAGE).odb REPORT_SDC=$(STAGE).sdc)
@@ -292,7 +309,7 @@ engine-all:
 
 top-all:
 	$(MAKE) --no-print-directory clean-top
-	$(MAKE) --no-print-directory top-synth top-place top-cts top-route top-final top-eco top-report top-abstract
+	$(MAKE) --no-print-directory top-synth top-place top-cts top-route top-final top-eco top-eco-flops top-report top-abstract
 
 # The views take sign-off's extraction, so they come after it; make's status
 # is the sign-off's.
