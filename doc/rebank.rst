@@ -89,8 +89,8 @@ two reasons that can be read in the RTL:
   the bank outputs with no select between banks.
 
 The macros have typical-only timing views, read at every corner with a 10%
-derate. With that derate the engine meets 900 MHz at SS with setup +1.8 ps
-and hold +5.6 ps (run engine 9, sign-off).
+derate. With that derate the engine meets 900 MHz at SS with setup +7.3 ps
+and hold +6.5 ps at FF (run engine 11, sign-off).
 
 Iteration time and flip latency
 -------------------------------
@@ -109,15 +109,15 @@ and a flip committed at edge 5 of its row, within the bound of 7.
    * - Cycles an iteration (eight lanes)
      - 256
      - 256.00
-     - workload bench run, sign-off of run engine 9 and of run decoder 9
+     - workload bench run, sign-off of run engine 11 and of run decoder 18
    * - Cycles a codeword, six iterations or fewer
      - 256
      - 256.00
-     - workload bench run, sign-off of run engine 9 and of run decoder 9
+     - workload bench run, sign-off of run engine 11 and of run decoder 18
    * - Read to commit of a flip
      - 5 edges, bound 7
      - at most 5 cycles over 5,221 flips (``COMMIT PASS``)
-     - ``scripts/commit_bound.sh``, own checks of run decoder 9
+     - ``scripts/commit_bound.sh``, own checks of run decoder 18
 
 The commit bound bench watches the pins of every engine's memory wrappers and
 counts from the edge that launches a row's last bank read to the edge at which
@@ -150,10 +150,10 @@ Area and power
 With the decision memory (8.36 x 28.00 um, 1.0 mW) an engine holds
 3,043 um2 of macros. The block target check counted 40 macros (32
 ``fakeram_256x64`` and 8 ``fakeregfile_64x64``, all inside the engines) in
-the layouts and final netlists of run engine 9 and run decoder 9. The macro
-power is the value that the engine's sign-off limits assign to each macro
-(``power.macro_mw``), not a measurement, so the engine's 36.108 mW (run
-engine 9) and the block's 298.4 mW (run decoder 9) are estimates.
+the layouts and final netlists of run engine 11 and run decoder 18. The
+macro power is the value that the engine's sign-off limits assign to each
+macro (``power.macro_mw``), not a measurement, so the engine's 36.16 mW (run
+engine 11) and the block's 299.5 mW (run decoder 18) are estimates.
 
 Withdrawn macro in the build
 ----------------------------
@@ -169,6 +169,6 @@ load it.
 ``scripts/check_block_targets.py`` then checks the results (target
 ``no_fakeram_256x128``): every netlist given to it is searched line by line
 for the name, the masters and macro instances of each level's database, and
-the cell names of each level's GDS. Run on engine 9 and decoder 9 in the own
-checks, it found none in 4 netlists (synthesis and final of both levels), 2
+the cell names of each level's GDS. Run on engine 11 and decoder 18 in the
+own checks, it found none in 4 netlists (synthesis and final of both levels), 2
 databases and 2 GDS files.

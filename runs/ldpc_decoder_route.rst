@@ -747,3 +747,120 @@ drop, since the top's ir check gave no figure. The model comparison was not
 run. The picture is
 ``runs/pictures/ldpc_decoder_d15_final.png`` and the flow's report lines
 are in ``runs/reports/ldpc_decoder_d15_final.txt``.
+
+Run decoder 18: strip and south port wires on M4 to M7, clock leaves, port skew
+-------------------------------------------------------------------------------
+
+Decoder 15 left three classes open at sign-off, and each was traced on its
+own databases before decoder 18 (flow of 4d07d90, engine 11's views, 12
+threads, synthesis identical to decoder 15's):
+
+* Slew at SS: all 15 pins over the limit lay on wires that run one engine
+  height between the pins and the spine. Eight were strip nets (the north
+  stream wires, BUFx12f-driven, mostly M3). The other seven were south port
+  nets, which have no strip: scan_in[4] and scan_in[5] reached their buffers
+  in the spine 130 um from the pin (wire2975/A 331.4 ps, wire2976/A
+  324.9 ps), and the BUFx2 output buffers of apb_prdata[14], scan_out[13] and
+  scan_out[17] drove such wires to their pins (327.3, 327.1 and 324.8 ps).
+* Clock slew at TT: the 27 pins over 60 ps hung on four buffers of gated
+  trees (BUFx8 leaves of the list generator's stage 2 and of
+  u_dispatcher.row_clk), whose registers the slow corner's placement
+  estimate put at 51.5 to 64.3 ps.
+* Port skew at SS: the 96 u_framer.port_data registers hang on the gated
+  tree of u_framer.u_port_gate, which the tree builder balanced short. They
+  read 448.8 to 451.9 ps at SS against the mean of 517.3 ps (sign-off), and
+  53.4 ps before the mean on the tree step's own estimate; every other port
+  register was within the bar.
+
+The changes (flow/scripts/strip_layers.tcl, strip_procs.tcl, cts_post.tcl,
+grt_post.tcl):
+
+* The strip nets and the port nets longer than 40 um are typed CLOCK for
+  global routing, whose clock layer range is M4 to M7, and SIGNAL again
+  after it.
+* Clock buffers whose registers see more than 40 ps on the slow estimate go
+  up one size (14 in decoder 18, all BUFx8 to BUFx12).
+* A clock gate whose port registers arrive more than 10 ps before the
+  clock's mean gets tree buffers in front of its clock input (two BUFx4 in
+  front of u_framer.u_port_gate.u_icg: 53.4 ps before the mean, then 1.6).
+* The 52 output port buffers more than 40 um from their pins become
+  BUFx12f.
+
+Decoder 18's placement and tree were routed globally four times while the
+steps took their final form (the runs table's trial row):
+
+1. The layer range alone: 31 of the 142 strip nets and 17 of the 116 long
+   south port nets still ran on M3 in the corridors next to the pins, with
+   no overflow anywhere.
+2. With the port nets and the strong output buffers: the hold repair of the
+   sr_data paths, which the later port_data clock now needs, put chains of
+   BUFx2 between the pins and their port buffers; the step that sends the
+   strip's other cells to the spine moved the second of such a chain, and
+   input798/A read 344 ps on the estimate.
+3. With the strip's port nets dont_touch, the repair buffered after the
+   port buffers; the 77 hold buffers beside the port buffers went to the
+   spine, where they add less delay than the repair counted (hold +3.9 ps),
+   and 31 strip nets were still on M3.
+4. With M3 taken out of the two corridors (283.8 to 300.2 um, 5 um short of
+   each engine row's ends) and a second repair after the move (107 cells
+   moved, hold +2.8 ps before the second repair, 4 more after it): the strip
+   nets' M3 guides total 959 um (12,824 um in decoder 15), all 116 south port
+   nets run on M5 or M7, no overflow, setup +52.8 ps and hold +10.0 ps on the
+   estimate. The worst slews left on the estimate are spine nets of the
+   placement repair (place7034/A 264.0 ps), as in decoder 15.
+
+Decoder 18 was then routed in detail on the fourth global route (0
+violations after 7 iterations, about 90 min on 12 threads) and finished
+with the threshold ECO. The flow's final report read hold -24.8 ps at FF on
+the sr_data paths into u_framer.port_data, whose clock now comes about 50 ps
+later through the two delay buffers; its port budgets still name the
+reference register chosen at global route. Sign-off, which chooses the
+register nearest the mean arrival of the extracted tree at each corner, read
+hold -2.7 ps at FF on three of those paths (sr_data[29], [28] and [57]) and
+passed everything else in slack. These paths run from the port buffer
+through one hold buffer to the register, both already RVT. A register ECO
+on sign-off's extraction (make top-eco-flops, b95a119) made the three
+registers their RVT twins, whose hold time at D is shorter, with the same
+footprint and pins, so the wires and the extraction stay valid: hold 0.0 ps
+at FF, setup +20.1 ps and hold +11.9 ps at SS on the same extraction. In
+this run the step's first form stopped after writing the database, at its
+SS check (a return outside a procedure); the check and the final report
+were run again by hand with the committed script's arguments.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at sign-off
+     - Decoder 15
+     - Decoder 18
+   * - Setup at SS, hold at FF (ps)
+     - +29.4, +0.1
+     - +20.1, +0.03 (after the register ECO; -2.7 before it)
+   * - Pins over the 320 ps slew limit (SS, TT, FF)
+     - 15, 6, 5 (worst 368.6 ps)
+     - 1, 1, 0 (output844/A: 328.5, 320.2, 315.8 ps)
+   * - Register clock pins over 60 ps at TT
+     - 27 (68.2 ps)
+     - 9 (65.1 ps, u_dispatcher.bus_row[235])
+   * - Port skew of clk at SS, TT, FF (bar 55.6 ps)
+     - 68.4 (fails), 43.2, 29.9
+     - 34.2, 27.2, 24.1
+   * - grid, ir
+     - fail (43 strip drivers on no supply)
+     - pass; drop 0.654% VDD, 0.871% VSS
+   * - Power at TT on the workload (mW)
+     - 299.5
+     - 299.5
+   * - Cells (flow's count without taps, fill and decap)
+     - 35,592
+     - 35,556
+
+The slew pin left is output844/A, the north output buffer of pl_data[0]:
+its net strip_drive_net_0 runs 29.5 um on M4 from the driver under the pin
+to the corridor and 143.9 um up it on M5, about 190 um, the longest strip
+net, since that pin lies at the east end of the strip. The clock slew left
+is one leaf of u_dispatcher.row_clk, a BUFx12 after the tree step, whose
+output edge is 22.0 ps at TT: its nine far registers hang on about 80 um of
+routed wire, 36 um of it on M2 (sign-off's extraction, 65.1 ps at
+bus_row[235]). The tree step judges reach in straight lines on placement,
+where they were within 40 um.

@@ -349,6 +349,36 @@ the last column give the cause and the reports.
      - not run
      - die 584.3 x 292.1 um
      - ldpc_decoder_route
+   * - decoder 17t
+     - decoder 17's placement, first form of the strip-net layers and the tree steps of 4d07d90, 3 threads
+     - global route (trial)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - not routed
+     - strip nets' M3 guides 4,422 um (12,824 in decoder 15); 94 hold buffers of the sr_data paths in the strip
+     - ldpc_decoder_route
+   * - decoder 18, global-route trials
+     - afcab35; engine 11's views, 12 threads, the forms of 4d07d90 one after another on one placement and tree
+     - global route, four times
+     - +40.3 to +52.8 (global route)
+     - 0
+     - +3.9 to +10.0
+     - 0
+     - not routed
+     - strip nets on M3: 31 of 142 with the layer range alone; port buffers' inputs up to 344 ps behind hold chains between pin and port buffer; hold +3.9 ps after hold buffers left the strip (see the route record)
+     - ldpc_decoder_route
+   * - decoder 18
+     - afcab35; flow of 4d07d90 and the register ECO of b95a119 on engine 11's views, 12 threads
+     - GDS, threshold ECO, register ECO, sign-off (``--record``, then ``--release``)
+     - +20.1 (sign-off, SS)
+     - 0
+     - +0.03 (sign-off, FF; -2.7 before the register ECO)
+     - 0 (14.6% used)
+     - 0
+     - die 584.3 x 292.1 um, 35,556 cells final; open electrical (1 pin), clocks (9 pins at TT), drc (``tool:``)
+     - ldpc_decoder_route
 
 Figures of engines 6 to 9 and decoders 5 to 8 are with extracted parasitics and
 propagated clocks; the earlier rows are placement estimates. Report excerpts
