@@ -61,15 +61,16 @@ engine 9 and decoder 9 are from the flow of 2e2d8cb, confirmed by
 | Scan shift 100 MHz | engine met; top scan_shift setup +650.0 ps, hold +0.03 ps | engine 11, decoder 18 | met |
 | Uncertainty 35/8 ps, OCV 5%, macros 10% | `sdc` check passes at both levels | engine 11, decoder 18 | met |
 | Clock-domain crossings | every crossing listed and synchronized at both levels | engine 11, decoder 18 | met |
+| Timing model of the top against flat timing (tolerance 45 ps) | 22 ports over, all at SS and the model optimistic, up to +69.2 ps (`scan_in[2]` hold); 37 on decoder 9 | `scripts/model_vs_flat.sh`, decoder 18 | missed (Integration note, Timing model accuracy) |
 | Port budgets (445/500 ps streams, 5 ns APB) | `sdc` and `constrained` pass; port registers within 34.2 ps of the mean clock arrival at SS (bar 55.6; 68.4 ps in decoder 15) | engine 11, decoder 18 | met |
 | Engine inputs at the 300 ps that its views promise | setup +7.3 ps (SS), hold +6.5 ps (FF), every corner and mode | `scripts/engine_inputs.sh`, engine 11 | met |
-| Full scan, every chain shifts | engine 2 chains (2,308 and 2,307 flops), top 18 chains; SCAN PASS on the final netlists | `scripts/scan_shift_sim.sh`, engine 11, decoder 15 | met |
-| No unknown control output after reset | RESET_X PASS on the RTL and on the final netlists | `scripts/reset_x_sim.sh`, engine 11, decoder 15 | met |
-| Flip commits within 7 cycles | 5 cycles, 5,221 flips | `scripts/commit_bound.sh` | met |
-| Flat timing of the top with eight engines | setup +7.3 ps (inside the engines), hold +5.2 ps (slow) and +0.1 ps (fast), both modes; top registers 11 ps after the engines' mean arrival at slow (517.3 against 506.1 ps) | `scripts/flat_timing.sh`, engine 11, decoder 15 | met |
+| Full scan, every chain shifts | engine 2 chains (2,308 and 2,307 flops), top 18 chains; SCAN PASS on the final netlists | `scripts/scan_shift_sim.sh`, engine 11, decoder 18 | met |
+| No unknown control output after reset | RESET_X PASS on the RTL and on the final netlists | `scripts/reset_x_sim.sh`, engine 11, decoder 18 | met |
+| Flip commits within 7 cycles | 5 cycles, 5,221 flips | `scripts/commit_bound.sh`, own checks of decoder 18 | met |
+| Flat timing of the top with eight engines | setup +7.3 ps (inside the engines), hold +11.9 ps (slow) and +0.03 ps (fast), both modes; top registers 7 ps after the engines' mean arrival at slow (520.2 against 512.9 ps) | `scripts/flat_timing.sh`, engine 11, decoder 18 | met |
 | Block 2:1 | 584.28 x 292.14 um | decoder 18 | met |
 | Die area at most 18,000 um2 (engine) and 173,500 um2 (top) | 17,916 um2 and 170,692 um2 (`goals` passes) | engine 11, decoder 18 | met |
-| Streams north, APB and clocks south, on M7 | pin order and sides checked on the placed top | `scripts/check_layout_targets.py`, decoder 15 | met |
+| Streams north, APB and clocks south, on M7 | pin order and sides checked on the final top | `scripts/check_layout_targets.py`, decoder 18 | met |
 | Engine utilization 53%, aspect 1:1 to 1:1.6 | 52.8% placed, 56.6% final; 138.24 x 129.6 um (1:1.07) | engine 11 | met |
 | Channels at most 12 um | 10.368 um | decoder 18 | met |
 | Engines M1 to M6, top to M7, M8 and M9 power | engine DRC clean on the sampled windows; top 3,614 M4.W.3 markers and no other judged rule, all on via pads over the kit macros' supply pins inside the engines | engine 11, decoder 18, `scripts/check_drc_macro_pins.py` | top open (`tool:` row) |
