@@ -2,8 +2,8 @@
 
 ## 1.0
 
-The first hand-off of the block to the controller's integration. The
-release commit is named in the README's Release section. The block is not
+The first hand-off of the block to the controller's integration, at commit
+b94c884 (results built by the flow of b95a119). The block is not
 signed off: the engine is, the top is open on three items.
 
 Contents:

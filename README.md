@@ -129,7 +129,7 @@ figures). In short:
 
 ## Release
 
-Release 1.0 is commit RELEASE_COMMIT (`CHANGELOG.md`). Its views are those
+Release 1.0 is commit b94c884 (`CHANGELOG.md`); the commit after it only writes this name. Its views are those
 of run engine 11 and run decoder 18, written by `make views` with their
 checksums, runs and commits in `build/views/MANIFEST` (copy in
 `runs/reports/views_manifest_d18.txt`); the notes are `doc/handoff.rst` and
