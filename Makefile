@@ -82,24 +82,24 @@ engine-eco: $(PLATFORM_STAMP)
 	$(call orfs,ldpc_engine,$(ENGINE_VARIANT),do-6_report do-gds)
 	$(call status,ldpc_engine,after the ECO: $(ENGINE_RESULTS)/6_final.gds)
 
-# ECO rounds on the routed engine that add and resize cells, as at the top
-# (top-eco-route), each on sign-off's extraction of the database it starts
-# from. Only real violations are repaired, so a clean engine is left as it
-# is and nothing is routed again.
-ENGINE_ECO_ROUTE_SPEF = build/ldpc_engine/eco_spef/$(ENGINE_VARIANT)
-ENGINE_ECO_ROUTE_SETUP_MARGIN ?= 0
-ENGINE_ECO_ROUTE_HOLD_MARGIN ?= 0
-engine_eco_round = signoff run signoff/ldpc_engine.toml -D variant=$(ENGINE_VARIANT) --only parasitics \
-		--out $(ENGINE_ECO_ROUTE_SPEF)/$(1) && \
-	$(call orfs,ldpc_engine,$(ENGINE_VARIANT),run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl \
+# ECO rounds on the routed engine, as at the top (top-eco-route), on
+# sign-off's extraction of the routed database, with the targets at
+# sign-off's limits: only real violations are repaired, so a clean engine is
+# left as it is and nothing is routed again.
+ENGINE_ECO_ROUTE_SPEF = build/ldpc_engine/eco_spef/$(ENGINE_VARIANT)/route
+ENGINE_ECO_ROUTE_SLEW_TARGET ?= 320
+ENGINE_ECO_ROUTE_CLOCK_SLEW_TARGET ?= 60
+engine_eco_round = $(call orfs,ldpc_engine,$(ENGINE_VARIANT),run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl \
 		RUN_LOG_NAME_STEM=6_0_eco_$(1) ECO_KIND=$(1) CORNERS=$(2) \
-		ECO_SPEF=$(CURDIR)/$(ENGINE_ECO_ROUTE_SPEF)/$(1)/parasitics/$(3).spef \
-		ECO_SETUP_MARGIN=$(ENGINE_ECO_ROUTE_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ENGINE_ECO_ROUTE_HOLD_MARGIN)) && \
-	$(call orfs,ldpc_engine,$(ENGINE_VARIANT),do-6_report do-gds)
+		ECO_SPEF=$(CURDIR)/$(ENGINE_ECO_ROUTE_SPEF)/parasitics/$(3).spef ECO_DETAIL_ROUTE=$(4) \
+		$(call eco_route_args,0,0,$(ENGINE_ECO_ROUTE_SLEW_TARGET),$(ENGINE_ECO_ROUTE_CLOCK_SLEW_TARGET)))
 
 engine-eco-route: $(PLATFORM_STAMP)
-	$(call engine_eco_round,setup,slow,SS)
-	$(call engine_eco_round,hold,fast,FF)
+	signoff run signoff/ldpc_engine.toml -D variant=$(ENGINE_VARIANT) --only parasitics \
+		--out $(ENGINE_ECO_ROUTE_SPEF)
+	$(call engine_eco_round,slew,slow,SS,0)
+	$(call engine_eco_round,clock,typical,TT,1)
+	$(call orfs,ldpc_engine,$(ENGINE_VARIANT),do-6_report do-gds)
 	$(call status,ldpc_engine,after the routed ECO: $(ENGINE_RESULTS)/6_final.gds)
 
 # slack, clock tree and worst paths of a stage past the tree (STAGE=4_cts, 6_final)
@@ -194,22 +194,37 @@ top-eco: $(PLATFORM_STAMP)
 	$(call top_orfs,do-6_report do-gds)
 	$(call status,ldpc_decoder,after the ECO: $(TOP_RESULTS)/6_final.gds)
 
-# ECO rounds on the routed top that add and resize cells
-# (flow/scripts/eco_route.tcl), each on sign-off's extraction of the database
-# it starts from: setup and slew at the slow corner, then hold at the fast one.
-ECO_ROUTE_SPEF = build/ldpc_decoder/eco_spef/$(TOP_VARIANT)
+# ECO rounds on the routed top (flow/scripts/eco_route.tcl), on sign-off's
+# extraction of the routed database: input slew at the slow corner (strip
+# nets' spine cells into their corridor's mouth, then repair_design), then
+# register clock slew at the typical corner (clock pins to a nearer sibling
+# leaf). The slew round stops after global routing and the clock round
+# routes both rounds' nets in detail, since a detailed route of the top takes
+# the better part of an hour however few the nets; it reads the same
+# extraction, since the slew round changes no clock net. Hold comes after,
+# in top-eco-flops. The targets stand below sign-off's limits (320 ps at the
+# pins, 60 ps at the clock pins at TT), since the new wires are judged on
+# the next extraction only.
+ECO_ROUTE_SPEF = build/ldpc_decoder/eco_spef/$(TOP_VARIANT)/route
 ECO_ROUTE_SETUP_MARGIN ?= 10
 ECO_ROUTE_HOLD_MARGIN ?= 4
-eco_round = signoff run signoff/ldpc_decoder.toml -D variant=$(TOP_VARIANT) -D abstract=$(TOP_ENGINE_ABSTRACT) \
-		-D engine_variant=$(ENGINE_VARIANT) --only parasitics --out $(ECO_ROUTE_SPEF)/$(1) && \
-	$(call top_orfs,run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_$(1) \
-		ECO_KIND=$(1) CORNERS=$(2) ECO_SPEF=$(CURDIR)/$(ECO_ROUTE_SPEF)/$(1)/parasitics/$(3).spef \
-		ECO_SETUP_MARGIN=$(ECO_ROUTE_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_ROUTE_HOLD_MARGIN)) && \
-	$(call top_orfs,do-6_report do-gds)
+ECO_ROUTE_SLEW_LIMIT ?= 320
+ECO_ROUTE_SLEW_TARGET ?= 300
+ECO_ROUTE_CLOCK_SLEW_TARGET ?= 55
+ECO_ROUTE_CLOCK_MIN_GAIN ?= 5
+eco_route_args = ECO_SETUP_MARGIN=$(1) ECO_HOLD_MARGIN=$(2) ECO_SLEW_LIMIT=$(ECO_ROUTE_SLEW_LIMIT) \
+	ECO_SLEW_TARGET=$(3) ECO_CLOCK_SLEW_TARGET=$(4) ECO_CLOCK_MIN_GAIN=$(ECO_ROUTE_CLOCK_MIN_GAIN)
+# $(call eco_round,KIND,CORNERS,SPEF corner,ECO_DETAIL_ROUTE)
+eco_round = $(call top_orfs,run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_$(1) \
+		ECO_KIND=$(1) CORNERS=$(2) ECO_SPEF=$(CURDIR)/$(ECO_ROUTE_SPEF)/parasitics/$(3).spef ECO_DETAIL_ROUTE=$(4) \
+		$(call eco_route_args,$(ECO_ROUTE_SETUP_MARGIN),$(ECO_ROUTE_HOLD_MARGIN),$(ECO_ROUTE_SLEW_TARGET),$(ECO_ROUTE_CLOCK_SLEW_TARGET)))
 
 top-eco-route: $(PLATFORM_STAMP)
-	$(call eco_round,setup,slow,SS)
-	$(call eco_round,hold,fast,FF)
+	signoff run signoff/ldpc_decoder.toml -D variant=$(TOP_VARIANT) -D abstract=$(TOP_ENGINE_ABSTRACT) \
+		-D engine_variant=$(ENGINE_VARIANT) --only parasitics --out $(ECO_ROUTE_SPEF)
+	$(call eco_round,slew,slow,SS,0)
+	$(call eco_round,clock,typical,TT,1)
+	$(call top_orfs,do-6_report do-gds)
 	$(call status,ldpc_decoder,after the routed ECO: $(TOP_RESULTS)/6_final.gds)
 
 # registers at the end of hold misses on sign-off's extraction at FF become
@@ -305,11 +320,11 @@ ci:
 engine-all:
 	$(MAKE) --no-print-directory clean-engine
 	$(MAKE) --no-print-directory engine-synth engine-floorplan engine-place engine-cts engine-route \
-		engine-final engine-eco engine-report engine-abstract
+		engine-final engine-eco engine-eco-route engine-report engine-abstract
 
 top-all:
 	$(MAKE) --no-print-directory clean-top
-	$(MAKE) --no-print-directory top-synth top-place top-cts top-route top-final top-eco top-eco-flops top-report top-abstract
+	$(MAKE) --no-print-directory top-synth top-place top-cts top-route top-final top-eco top-eco-route top-eco-flops top-report top-abstract
 
 # The views take sign-off's extraction, so they come after it; make's status
 # is the sign-off's.

@@ -1,15 +1,24 @@
-# ECO on a routed level that adds and resizes cells, one corner a session:
-# ECO_KIND = setup repairs setup and slew at the slow corner, ECO_KIND = hold
-# repairs hold at the fast corner (CORNERS names that one corner). Port
-# budgets then name the register nearest the mean clock arrival of that
+# ECO on a routed level that adds, resizes, moves or rewires cells, one
+# corner a session (CORNERS names that one corner), on sign-off's extraction
+# of the database that it starts from (ECO_SPEF):
+#   setup  repairs setup and slew at the slow corner (repair_design, repair_timing)
+#   hold   repairs hold at the fast corner (repair_timing -hold)
+#   slew   repairs input pins over ECO_SLEW_TARGET (ps) at the slow corner:
+#          a strip net's spine cell moves into its corridor's mouth, and
+#          repair_design takes the other nets (flow/scripts/eco_procs.tcl)
+#   clock  moves register clock pins over ECO_CLOCK_SLEW_TARGET (ps) at the
+#          typical corner to a nearer sibling leaf (flow/scripts/eco_procs.tcl)
+# Port budgets then name the register nearest the mean clock arrival of that
 # corner alone, as sign-off does; with both corners loaded, the flow's
 # reference register stood 30 ps from sign-off's at SS in run decoder 8.
 #
-# Reads 6_1_fill.odb and the parasitics in ECO_SPEF (sign-off's extraction of
-# the same database), repairs, legalizes the new and resized cells alone,
-# routes globally the nets whose pins changed, routes every signal net again
-# in detail and writes 6_1_fill.odb, from which the final report and the GDS
-# are made once more.
+# Reads 6_1_fill.odb, repairs, legalizes the new, resized and moved cells
+# alone, routes again, globally and in detail, only the nets whose pins or
+# cells changed (and those that an earlier round left without wires), and
+# writes 6_1_fill.odb, from which the final report and the GDS are made once
+# more. With ECO_DETAIL_ROUTE = 0 it stops after global routing and leaves
+# the fillers out, for a next round. With nothing to repair, nothing
+# changes.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 set block [ord::get_db_block]
@@ -17,8 +26,12 @@ set block [ord::get_db_block]
 if {[llength $::env(CORNERS)] != 1} {
   utl::error FLW 980 "eco_route.tcl times one corner a session; CORNERS is '$::env(CORNERS)'"
 }
-if {$::env(ECO_KIND) ni {setup hold}} {
-  utl::error FLW 981 "ECO_KIND is '$::env(ECO_KIND)', not setup or hold"
+if {$::env(ECO_KIND) ni {setup hold slew clock}} {
+  utl::error FLW 981 "ECO_KIND is '$::env(ECO_KIND)', not setup, hold, slew or clock"
+}
+source $::env(PROJECT_DIR)/flow/scripts/eco_procs.tcl
+if {[info exists ::env(DECODER_PORT_STRIP)]} {
+  source $::env(PROJECT_DIR)/flow/scripts/strip_procs.tcl
 }
 if {![file exists $::env(ECO_SPEF)]} {
   utl::error FLW 982 "no parasitics at $::env(ECO_SPEF)"
@@ -39,9 +52,11 @@ eco_slack "before the ECO"
 # and each signal net's pins
 set before_master {}
 set before_status {}
+set before_location {}
 foreach inst [$block getInsts] {
   dict set before_master [$inst getName] [[$inst getMaster] getName]
   dict set before_status [$inst getName] [$inst getPlacementStatus]
+  dict set before_location [$inst getName] [$inst getLocation]
 }
 proc net_pins {net} {
   set pins {}
@@ -62,25 +77,72 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 
-if {$::env(ECO_KIND) eq "setup"} {
-  repair_design
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
-} else {
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+switch $::env(ECO_KIND) {
+  setup {
+    repair_design
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
+  }
+  hold {
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  }
+  slew {
+    set target $::env(ECO_SLEW_TARGET)
+    set violations [ldpc_eco_slew_violations $target]
+    utl::info FLW 996 [format "%d input pins over %s ps at %s" [llength $violations] $target $::env(CORNERS)]
+    foreach row [lrange $violations 0 19] {
+      utl::info FLW 997 [format "  %.1f ps  %s  (net %s)" {*}$row]
+    }
+    # The top's strip nets (DECODER_PORT_STRIP) have their own repair, and
+    # stay out of repair_design, which would buffer them in the corridor,
+    # where no row is.
+    set held {}
+    if {[info exists ::env(DECODER_PORT_STRIP)]} {
+      ldpc_eco_move_strip_ends $violations
+      lassign [ldpc_strip_rows] strip_y0 spine_row_y
+      foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+        foreach iterm [$net getITerms] {
+          if {[lindex [[$iterm getInst] getLocation] 1] >= $strip_y0} {
+            $net setDoNotTouch 1
+            lappend held $net
+            break
+          }
+        }
+      }
+    }
+    # repair_design repairs to the library's limit less the margin, in
+    # percent; it runs only when a pin off the strip nets is over the target
+    set others 0
+    foreach row $violations {
+      set net [$block findNet [lindex $row 2]]
+      if {$net ne "NULL" && ![$net isDoNotTouch]} { incr others }
+    }
+    if {$others > 0} {
+      set limit $::env(ECO_SLEW_LIMIT)
+      repair_design -slew_margin [expr {100.0 * ($limit - $target) / $limit}]
+    }
+    foreach net $held {
+      $net setDoNotTouch 0
+    }
+  }
+  clock {
+    ldpc_eco_clock_sinks $::env(ECO_CLOCK_SLEW_TARGET) $::env(ECO_CLOCK_MIN_GAIN)
+  }
 }
 
-# The new and resized cells are legalized; every other cell is held where it
-# stands.
+# The new, resized and moved cells are legalized; every other cell is held
+# where it stands.
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before_master $name] || [dict get $before_master $name] ne [[$inst getMaster] getName]} {
+  if {![dict exists $before_master $name] || [dict get $before_master $name] ne [[$inst getMaster] getName]
+      || [dict get $before_location $name] ne [$inst getLocation]} {
     lappend changed $inst
   } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
   }
 }
-utl::info FLW 984 "[llength $changed] new or resized cells"
+utl::info FLW 984 "[llength $changed] new, resized or moved cells"
 # A new cell that abuts an old one can take the old cell's last pin access
 # (DRT-1231 on the old cell's pin, with the new cell beside it): each new or
 # resized cell keeps a site free on either side.
@@ -118,6 +180,20 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
+# nets that an earlier round of the same ECO left without wires
+# (ECO_DETAIL_ROUTE = 0) are routed in detail with this round's
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] ne "NULL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {![dict exists $touched [$net getName]]} {
+    dict set touched [$net getName] $net
+    incr unrouted
+  }
+}
+if {$unrouted > 0} {
+  utl::info FLW 906 "$unrouted nets without wires from an earlier round"
+}
 set destroyed 0
 dict for {name net} $touched {
   set wire [$net getWire]
@@ -128,37 +204,55 @@ dict for {name net} $touched {
 }
 utl::info FLW 985 "[dict size $touched] nets to route again, $destroyed of them had wires"
 
-global_route -end_incremental
-
-# The changed nets are routed with every other signal wire taken off and the
-# global route kept. Routed on top of the old wires, detailed routing stopped
-# with DRT-1231 on pins next to the new cells, and clearing the wires within
-# 1 um and 3 um of them did not help (on a copy of engine 9). With no cell
-# changed, nothing is routed again.
-if {[llength $changed] > 0} {
-  set cleared 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr cleared
+# Nets that ran on the upper layers (the strip nets, typed CLOCK for global
+# routing by flow/scripts/strip_layers.tcl) go there again.
+set retyped {}
+if {[info exists ::env(DECODER_PORT_STRIP)]} {
+  lassign [ldpc_strip_rows] strip_y0 spine_row_y
+  dict for {name net} $touched {
+    if {[$net getSigType] ne "SIGNAL"} continue
+    foreach iterm [$net getITerms] {
+      if {[lindex [[$iterm getInst] getLocation] 1] >= $strip_y0} {
+        $net setSigType CLOCK
+        lappend retyped $net
+        break
+      }
     }
   }
-  utl::info FLW 988 "$cleared nets lose their wires and are routed again from the global route"
-  detailed_route -output_drc $::env(REPORTS_DIR)/6_0_eco_$::env(ECO_KIND)_drc.rpt \
-    -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1
-  set violations [detailed_route_num_drvs]
-  utl::info FLW 986 "detailed routing after the ECO: $violations violations"
-  if {$violations > 0} {
-    utl::error FLW 987 "the ECO's routing left $violations violations ($::env(REPORTS_DIR)/6_0_eco_$::env(ECO_KIND)_drc.rpt)"
-  }
+  utl::info FLW 998 "[llength $retyped] of the nets to route again go on the clock layer range"
+}
+global_route -end_incremental
+foreach net $retyped {
+  $net setSigType SIGNAL
 }
 
-filler_placement $::env(FILL_CELLS)
+# Detailed routing takes the nets without wires and leaves the others as
+# they are. With ECO_DETAIL_ROUTE = 0 the round stops after global routing,
+# and the next round routes its nets in detail with its own: each detailed
+# route of the top takes the better part of an hour, however few the nets.
+# It can stop with DRT-1231 (a pin without access point) on a net that was
+# not touched (run decoder 19's slew round: the SE pin of a register of
+# u_apb_regs); that net then loses its wires too, and routing starts again,
+# up to ECO_ROUTE_ATTEMPTS times.
+set detail_route [expr {![info exists ::env(ECO_DETAIL_ROUTE)] || $::env(ECO_DETAIL_ROUTE)}]
+
+if {[dict size $touched] > 0 && $detail_route} {
+  set attempts [expr {[info exists ::env(ECO_ROUTE_ATTEMPTS)] ? $::env(ECO_ROUTE_ATTEMPTS) : 6}]
+  set drc_report $::env(REPORTS_DIR)/6_0_eco_$::env(ECO_KIND)_drc.rpt
+  ldpc_eco_detailed_route $block $attempts $drc_report
+  ldpc_eco_route_repairs $block $attempts $drc_report 0 {}
+}
+
+if {$detail_route} {
+  filler_placement $::env(FILL_CELLS)
+}
 global_connect
 check_placement
 
-estimate_parasitics -global_routing
-eco_slack "after the ECO, on global-route estimates of the new wires"
+if {[dict size $touched] > 0} {
+  estimate_parasitics -global_routing
+  eco_slack "after the ECO, on global-route estimates of every wire"
+} else {
+  eco_slack "after the ECO, nothing changed"
+}
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

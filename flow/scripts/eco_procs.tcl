@@ -1,0 +1,287 @@
+# Procedures of the routed ECO's slew and clock rounds
+# (flow/scripts/eco_route.tcl), on sign-off's extraction of one corner.
+
+# The gaps between neighbouring partitions of the row nearest the north
+# edge, as {x0 x1} in DBU, west to east. The top's strip nets run down these
+# corridors from the port strip to the spine.
+proc ldpc_eco_north_corridors {} {
+  set block [ord::get_db_block]
+  set top ""
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {$top eq "" || [$box yMax] > $top} { set top [$box yMax] }
+    lappend boxes [list [$box xMin] [$box xMax] [$box yMax]]
+  }
+  set row {}
+  foreach box $boxes {
+    if {[lindex $box 2] == $top} { lappend row $box }
+  }
+  set row [lsort -integer -index 0 $row]
+  set corridors {}
+  for {set i 0} {$i + 1 < [llength $row]} {incr i} {
+    lappend corridors [list [lindex $row $i 1] [lindex $row [expr {$i + 1}] 0]]
+  }
+  return $corridors
+}
+
+# Input pins of standard cells whose slew at the loaded corner exceeds
+# target (ps; get_property gives the library's unit), worst first, as
+# {slew pin_name net_name}.
+proc ldpc_eco_slew_violations {target} {
+  set rows {}
+  foreach pin [get_pins -hierarchical * -filter "direction==input"] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[[$inst getMaster] isBlock]} continue
+    set slew [get_property $pin slew_max]
+    if {$slew eq ""} continue
+    if {$slew > $target} {
+      lappend rows [list $slew [get_full_name $pin] [get_full_name [get_nets -of_objects $pin]]]
+    }
+  }
+  return [lsort -real -decreasing -index 0 $rows]
+}
+
+# Slew round, strip nets: a net from a cell in the port strip to one cell in
+# the spine runs down the corridor nearest its strip cell and then along the
+# spine to that cell. The spine cell stood under its pin, up to 30 um from
+# the corridor (run decoder 18: strip_drive_net_0 ran 29.5 um on M4 in the
+# spine and 143.9 um on M5 in the corridor, and output844/A saw 328.5 ps at
+# SS against the limit of 320; a BUFx24 in place of its BUFx12f driver gave
+# 318.9 ps on the same extraction, since the wire dominates). The spine cell
+# of each such net over the target moves along its row into the corridor's
+# mouth, which takes that stretch out of the wire. Returns the moved cells.
+proc ldpc_eco_move_strip_ends {violations} {
+  set block [ord::get_db_block]
+  set strip_y0 [lindex [ldpc_strip_rows] 0]
+  set corridors [ldpc_eco_north_corridors]
+  if {[llength $corridors] == 0} {
+    utl::error FLW 990 "no corridor between the partitions of the north row"
+  }
+  set moved {}
+  set done {}
+  foreach row $violations {
+    lassign $row slew pin_name net_name
+    if {[dict exists $done $net_name]} continue
+    dict set done $net_name 1
+    set net [$block findNet $net_name]
+    if {$net eq "NULL" || [llength [$net getBTerms]] > 0} continue
+    set strip_cells {}
+    set spine_cells {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[lindex [$inst getLocation] 1] >= $strip_y0} {
+        lappend strip_cells $inst
+      } else {
+        lappend spine_cells $inst
+      }
+    }
+    if {[llength $strip_cells] != 1 || [llength $spine_cells] != 1} {
+      utl::info FLW 991 [format "%s (%.1f ps at %s) is no net from one strip cell to one spine cell; not moved" \
+        $net_name $slew $pin_name]
+      continue
+    }
+    set strip_inst [lindex $strip_cells 0]
+    set spine_inst [lindex $spine_cells 0]
+    set strip_box [$strip_inst getBBox]
+    set strip_x [expr {([$strip_box xMin] + [$strip_box xMax]) / 2}]
+    set best ""
+    foreach corridor $corridors {
+      lassign $corridor x0 x1
+      set distance [expr {abs(($x0 + $x1) / 2 - $strip_x)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $x0 $x1]
+      }
+    }
+    lassign $best distance x0 x1
+    lassign [$spine_inst getLocation] x y
+    set width [[$spine_inst getMaster] getWidth]
+    set new_x [expr {min(max($x, $x0), $x1 - $width)}]
+    if {$new_x == $x} continue
+    $spine_inst setLocation $new_x $y
+    lappend moved $spine_inst
+    utl::info FLW 992 [format "%s (%.1f ps at %s): %s moves %.2f um into the corridor mouth at x %.2f to %.2f um" \
+      $net_name $slew $pin_name [$spine_inst getName] [expr {abs($new_x - $x) / 1000.0}] \
+      [expr {$x0 / 1000.0}] [expr {$x1 / 1000.0}]]
+  }
+  return $moved
+}
+
+# Clock round: a register clock pin over the target (ps) at the loaded corner
+# moves to the sibling leaf, a buffer on the same parent net as its own
+# driver, whose output stands nearest it, when that one is at least
+# min_gain (um) nearer than its own driver. In run decoder 18 the leaf
+# clkbuf_4_0__f_u_dispatcher.row_clk drove registers up to 34 um west of
+# it over about 80 um of routed wire, 65.1 ps at TT against the limit of
+# 60, while the sibling clkbuf_split_11 stood beside them with two
+# registers. Returns the number of clock pins moved.
+proc ldpc_eco_clock_sinks {target min_gain} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set gain [expr {round($min_gain * $dbu)}]
+  set moves {}
+  foreach pin [all_registers -clock_pins] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[[$inst getMaster] isBlock]} continue
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $target} continue
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    set net [$iterm getNet]
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver [$other getInst] }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      utl::info FLW 993 [format "%s (%.1f ps): its clock net %s has no buffer as driver; not moved" \
+        [get_full_name $pin] $slew [$net getName]]
+      continue
+    }
+    set parent [[$driver findITerm A] getNet]
+    lassign [$inst getLocation] sink_x sink_y
+    set own [ldpc_eco_distance $driver $sink_x $sink_y]
+    set best ""
+    foreach sibling_iterm [$parent getITerms] {
+      set sibling [$sibling_iterm getInst]
+      if {$sibling eq $driver || [$sibling_iterm isOutputSignal]} continue
+      if {![string match BUF* [[$sibling getMaster] getName]]} continue
+      set distance [ldpc_eco_distance $sibling $sink_x $sink_y]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $sibling]
+      }
+    }
+    if {$best eq "" || [lindex $best 0] > $own - $gain} {
+      utl::info FLW 994 [format "%s (%.1f ps): no sibling leaf of %s stands %.1f um nearer; not moved" \
+        [get_full_name $pin] $slew [$driver getName] $min_gain]
+      continue
+    }
+    lappend moves [list $iterm [lindex $best 1] $slew $own [lindex $best 0]]
+  }
+  foreach move $moves {
+    lassign $move iterm sibling slew own distance
+    set new_net [[$sibling findITerm Y] getNet]
+    set old_net [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $new_net
+    utl::info FLW 995 [format "%s/%s (%.1f ps): from %s (%.1f um) to %s (%.1f um)" \
+      [[$iterm getInst] getName] [[$iterm getMTerm] getName] $slew [$old_net getName] \
+      [expr {$own / double($dbu)}] [$new_net getName] [expr {$distance / double($dbu)}]]
+  }
+  return [llength $moves]
+}
+
+# Manhattan distance from a cell's centre to a point, in DBU.
+proc ldpc_eco_distance {inst x y} {
+  set box [$inst getBBox]
+  return [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+}
+
+# detailed_route, again after DRT-1231 with the named pins' nets cleared
+proc ldpc_eco_detailed_route {block attempts drc_report} {
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set seed {}
+    if {[info exists ::ldpc_eco_seed] && $::ldpc_eco_seed ne ""} {
+      set seed [list -or_seed $::ldpc_eco_seed]
+    }
+    set failed [catch {
+      detailed_route -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/eco_maze.log -verbose 1 {*}$seed
+    } message]
+    set text [utl::teeStringEnd]
+    if {!$failed} return
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $text]
+    if {![string match *DRT-1231* $message] || [llength $pins] == 0 || $attempt >= $attempts} {
+      utl::error FLW 999 "detailed routing after the ECO stopped (attempt $attempt): $message"
+    }
+    foreach {match pin_name} $pins {
+      set slash [string last / $pin_name]
+      set inst [ldpc_eco_find $block Inst [string range $pin_name 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        utl::error FLW 905 "DRT-1231 names $pin_name, which is no pin of the block"
+      }
+      set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+      if {$net eq "NULL"} {
+        utl::error FLW 904 "DRT-1231 names $pin_name, which is on no net"
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      utl::warn FLW 903 "attempt $attempt: DRT-1231 on $pin_name; net [$net getName] loses its wires and is routed again"
+    }
+  }
+}
+
+# an instance or net by the name that a report gives, with or without the
+# escapes before brackets
+proc ldpc_eco_find {block kind name} {
+  set object [$block find$kind $name]
+  if {$object eq "NULL"} {
+    set object [$block find$kind [string map {\\ {}} $name]]
+  }
+  return $object
+}
+
+# Violations left after detailed routing (run decoder 19's clock round: 15,
+# shorts of the two leaf nets with signal nets and spacing of two tree nets
+# with non-default rules to the rails, after 60 iterations): the nets that
+# they name lose their wires and are routed once more, up to
+# ECO_ROUTE_REPAIRS (3) passes. A pass that ends on the same violations as
+# the one before (decoder 19: the same 15 twice) also takes the tree's
+# non-default rule off those nets, whose double spacing the rails beside
+# the register pins leave no room for, and routes with another seed
+# (-or_seed, the pass number). The database is saved after each pass, and
+# the stage fails on violations left after the last one.
+proc ldpc_eco_route_repairs {block attempts drc_report first_pass previous} {
+  set repairs [expr {[info exists ::env(ECO_ROUTE_REPAIRS)] ? $::env(ECO_ROUTE_REPAIRS) : 3}]
+  for {set pass $first_pass} {1} {incr pass} {
+    set violations [detailed_route_num_drvs]
+    utl::info FLW 986 "detailed routing after the ECO (pass $pass): $violations violations"
+    orfs_write_db $::env(RESULTS_DIR)/6_0_eco_$::env(ECO_KIND)_route.odb
+    if {$violations == 0} return
+    if {$pass >= $repairs} {
+      utl::error FLW 987 "the ECO's routing left $violations violations ($drc_report)"
+    }
+    set handle [open $drc_report r]
+    set text [read $handle]
+    close $handle
+    set found [ldpc_eco_violations $text]
+    set names [lsort -unique [regexp -all -inline {net:[^ \n]+} $text]]
+    set again [expr {$found eq $previous}]
+    set previous $found
+    set cleared 0
+    set rules 0
+    foreach name $names {
+      set net [ldpc_eco_find $block Net [string range $name 4 end]]
+      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+      if {$again && [$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr rules
+      }
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr cleared
+      }
+    }
+    if {$cleared == 0} {
+      utl::error FLW 907 "the ECO's routing left $violations violations on no signal or clock net ($drc_report)"
+    }
+    utl::warn FLW 908 [format "pass %d: %d nets of the %d violations lose their wires and are routed again%s" \
+      $pass $cleared $violations [expr {$again ? ", as in the pass before; $rules lose their non-default rule, seed [expr {$pass + 1}]" : ""}]]
+    file rename -force $drc_report $drc_report.$pass
+    set ::ldpc_eco_seed [expr {$again ? $pass + 1 : ""}]
+    ldpc_eco_detailed_route $block $attempts $drc_report
+  }
+}
+
+# the violations of a detailed routing report, as a sorted list of
+# {type sources box layer}
+proc ldpc_eco_violations {text} {
+  set found {}
+  foreach {match kind sources box} [regexp -all -inline \
+      {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = ([^\n]*)} $text] {
+    lappend found [list $kind $sources $box]
+  }
+  return [lsort $found]
+}
