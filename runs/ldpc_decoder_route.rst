@@ -864,3 +864,92 @@ output edge is 22.0 ps at TT: its nine far registers hang on about 80 um of
 routed wire, 36 um of it on M2 (sign-off's extraction, 65.1 ps at
 bus_row[235]). The tree step judges reach in straight lines on placement,
 where they were within 40 um.
+
+Run decoder 19: routed ECO for the last slew pin and the TT clock slew
+-----------------------------------------------------------------------
+
+Decoder 19 starts from decoder 18's finished database (a copy, variant
+``d19``) and runs ``make top-eco-route`` of ff8c528 on it, on sign-off's
+extraction of that database (``signoff run --only parasitics``, 59 s), 12
+threads.
+
+* Slew round (SS): four input pins over the 300 ps target: output844/A
+  (328.5 ps, strip_drive_net_0), output874/A (318.6 ps, strip_drive_net_30),
+  hold10993/A (318.5 ps, net801) and place7034/A (304.1 ps, net7034). The
+  first three are strip nets whose spine cell stood under its pin; each
+  moved along its row into the mouth of the corridor between u_engine_3
+  and u_engine_5 (strip_drive_0 18.36 um, strip_drive_30 15.44 um,
+  hold10993 16.74 um), which takes out the stretch of wire from the cell to
+  the corridor. net7034 is a spine net; ``repair_design`` found it and left
+  it as it was (it is under the limit of 320 ps). Six nets lost their wires
+  and were routed again globally, the three strip nets on M4 to M7.
+* Clock round (TT, same extraction, since the slew round touches no clock
+  net): 26 register clock pins over the 55 ps target. Twelve, the far
+  registers of the leaf clkbuf_4_0__f_u_dispatcher.row_clk (63.1 to 65.1 ps,
+  25 to 39 um from it), moved to its sibling clkbuf_split_11 (a BUFx8 that
+  drove two registers, 2.5 to 17.2 um from them). The other 14 (55.2 to
+  59.8 ps: 13 u_list_gen.gen_symbol[3] registers and bus_row[212]) have no
+  sibling leaf 5 um nearer and stay.
+* Detailed routing of the 8 changed nets, with every other wire in place:
+  DRT-1231 on the SE pin of u_apb_regs.gen_entry[5].shift[13] at the first
+  try; its net (net7967) lost its wires, and routing started again. The
+  router then worked over the whole die (939 violations after its first
+  iteration, 721 after the second and third) and ended after 60 iterations
+  and 58 minutes with 15: shorts of the two leaf nets with three signal
+  nets on M2 and M4 beside the moved clock pins, and spacing of two tree
+  nets with the tree's non-default rule (CTS_NDR_4 on a u_list_gen gated
+  clock, CTS_NDR_9 on a u_framer entry clock) to the rails on M1 and M2.
+  The first form of the stage stopped there and kept no database; the
+  committed form saves it and routes the named nets again. Clearing the 8
+  nets and routing once more (34 minutes) gave the same 15.
+* The third pass took the non-default rule off the two tree nets and
+  routed with seed 2 (what the committed stage does when a pass repeats
+  the violations of the one before). It was run from the database saved
+  after the second pass, by a session that does what the stage does in
+  that pass, since the stage's own run had been stopped at the start of a
+  plain third pass of its previous form. It ended with 0 violations after
+  54 minutes (422 violations after the first iteration). Routing of the
+  ECO took about 2.5 hours in all.
+
+The final report and GDS were then made again, and ``make top-eco-flops``
+ran on the new extraction: hold at FF was -6.2 ps on nine
+paths, u_dispatcher.bus_row to gen_column[2].u_bus_tap.row registers, whose
+launch clock now comes earlier through the sibling leaf; the register ECO
+made the nine capture registers RVT (-4.9 ps after it), and its SS check
+passed (setup +21.9 ps, hold +12.0 ps). The flow's own TT clock check on
+the final report passed (worst 59.8 ps).
+
+``signoff run signoff/ldpc_decoder.toml -D variant=d19 -D
+abstract=build/ldpc_engine/abstract_e11 -D engine_variant=e11 --only
+slack,electrical,clocks`` (own folder; no other check run, so no verdict):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at sign-off
+     - Decoder 18
+     - Decoder 19
+   * - Setup at SS, hold at FF (ps)
+     - +20.1, +0.03
+     - +21.9, -4.9 (9 endpoints in func and in scan_shift, 17.1 ps in all; TT +1.6)
+   * - Worst input slew at SS (ps)
+     - 328.5 (output844/A, over 320)
+     - 302.7 (place7034/A); output844/A 228.0, output874/A 148.2, hold10993/A 122.0
+   * - Register clock pin slew at TT (ps)
+     - 65.1 (9 pins over 60)
+     - 59.75 (u_list_gen.gen_symbol[3] registers, none over 60)
+   * - Port skew of clk at SS (bar 55.6 ps)
+     - 34.2
+     - 33.7
+   * - electrical, clocks
+     - fail (pending rows)
+     - pass (the pending rows have nothing under them)
+
+So the routed ECO closes both classes it was written for, and costs hold:
+the twelve moved clock pins now arrive 10 to 20 ps earlier, and their
+registers launch onto the bus taps' registers, whose hold margin at FF was
+about 10 ps. A register ECO cannot recover that. Next: a hold round with
+buffers on those paths before the clock round's detailed route, or a clock
+round that bounds the arrival shift of a moved pin. Decoder 19 is not
+signed off (no full sign-off run), and decoder 18 stays the reference of
+the release. Decoder 19's layout is ``runs/pictures/ldpc_decoder_d19_final.png``.

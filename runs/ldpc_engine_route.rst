@@ -377,3 +377,14 @@ The layout of engine 11 is ``runs/pictures/ldpc_engine_e11_final.png``.
 build/signoff/ldpc_engine_release``: SIGNOFF PASS, 29 checks passed (the
 release bars; its record check passes 20 of 20 figures). Both runs are in
 ``runs/reports/ldpc_engine_e11_signoff.txt``.
+
+Routed ECO on engine 11
+-----------------------
+
+``make engine-eco-route`` (ff8c528, in ``engine-all`` from that commit on)
+ran on a copy of engine 11 (variant ``e11r``, 2 threads), on sign-off's
+extraction of it: the slew round found no input pin over 320 ps at SS and
+the clock round no register clock pin over 60 ps at TT, so no cell changed
+and nothing was routed again; the final report and GDS were made once more,
+and the netlist is identical to engine 11's. Engine 11 itself and its
+sign-off stand as recorded above.

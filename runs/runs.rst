@@ -379,6 +379,26 @@ the last column give the cause and the reports.
      - 0
      - die 584.3 x 292.1 um, 35,556 cells final; open electrical (1 pin), clocks (9 pins at TT), drc (``tool:``)
      - ldpc_decoder_route
+   * - engine 11, routed ECO
+     - a copy of engine 11 (variant ``e11r``); ``make engine-eco-route`` of ff8c528, 2 threads
+     - routed ECO, final report, GDS
+     - +5.7 (flow, SS; unchanged)
+     - 0
+     - +33.1 (flow, SS; unchanged)
+     - n/a
+     - n/a
+     - 0 pins over 320 ps at SS, 0 clock pins over 60 ps at TT, 0 cells changed, nothing routed; netlist identical to engine 11's
+     - ldpc_engine_route
+   * - decoder 19
+     - a copy of decoder 18's final database; ``make top-eco-route`` of ff8c528, 12 threads
+     - routed ECO (slew and clock rounds), final report, GDS, register ECO
+     - +21.9 (sign-off, SS)
+     - 0
+     - -4.9 (sign-off, FF; -6.2 before the register ECO)
+     - n/a
+     - 0 (after three passes of detailed routing: 15, 15, 0)
+     - 3 strip-net cells moved, 12 clock pins to a sibling leaf; electrical and clocks pass at sign-off (--only slack,electrical,clocks), hold fails at FF on 9 bus-tap paths; no full sign-off
+     - ldpc_decoder_route
 
 Figures of engines 6 to 9 and decoders 5 to 8 are with extracted parasitics and
 propagated clocks; the earlier rows are placement estimates. Report excerpts

@@ -32,9 +32,11 @@ frozen at commit 97f5046 with one change since (afcab35, from the crossings
 report).
 
 `make signoff` at this commit has not been run in one piece. Its top-level
-steps are those that built decoder 18; at the top's final report the TT
-clock check stops the chain (9 pins over 60 ps), as it stopped decoder 18's
-before the top's views, which were then written by `make top-abstract`.
+steps are those that built decoder 18, followed by the routed ECO of
+ff8c528 (`top-eco-route`), which on a copy of decoder 18 (run decoder 19)
+closed the slew pin and the TT clock slew but left hold at FF 4.9 ps short
+on 9 paths (section Open); the chain would end on that miss at sign-off.
+Decoder 18 stays the reference of the figures below and of release 1.0.
 
 ## Targets
 
@@ -91,16 +93,16 @@ The open items are in `signoff/pending` (the top's rows, with decoder 18's
 figures). In short:
 
 - Slew at the top: 1 pin over the 320 ps limit at SS and TT in decoder 18
-  (15 in decoder 15, 58 in decoder 9): output844/A, the north output buffer
+  (15 in decoder 15, 58 in decoder 9; none in decoder 19, below): output844/A, the north output buffer
   of pl_data[0], at 328.5 ps (SS) and 320.2 ps (TT). The wires between the
   port strip and the spine and the south port wires now run on M4 to M7
   (4d07d90); this net is the longest of the strip nets (about 190 um, 143.9
   um of it on M5).
 - Clock slew at TT: 9 register clock pins over 60 ps in decoder 18 (worst
-  65.1 ps; 27 pins and 68.2 ps in decoder 15), all on one leaf of
+  65.1 ps; 27 pins and 68.2 ps in decoder 15; none in decoder 19, below), all on one leaf of
   u_dispatcher.row_clk whose far registers hang on about 80 um of routed
-  wire, 36 um of it on M2. The TT clock check stops `make signoff`'s chain
-  at the top's final report.
+  wire, 36 um of it on M2. In decoder 18 the flow's TT clock check stopped
+  the chain at the top's final report; in decoder 19 it passed.
 - The top's 3,614 M4.W.3 markers lie on via pads over the kit macros' M4
   supply pins inside the engines, which the sign-off's deck leaves out only
   at the engine's own level. This is a `tool:` row, and
@@ -110,11 +112,21 @@ figures). In short:
   sign-off's extraction made three u_framer.port_data registers RVT; the
   flow's own final report reads -21.6 ps there, since its port budgets
   name a reference register chosen at global route. The margin is thin.
-- The routed ECO that adds and resizes cells (`make top-eco-route`,
-  `make engine-eco-route`) routes every signal net again from the global
-  route when it changes a cell, since routing over the old wires stopped
-  with DRT-1231. It has not been run, and it is not part of `engine-all` or
-  `top-all`. The register ECO (`make top-eco-flops`) is, and changes no wire.
+- The routed ECO (`make top-eco-route`, ff8c528, now in `top-all`; the
+  engine's `make engine-eco-route` is in `engine-all` and leaves engine 11
+  as it is) was run on a copy of decoder 18 (run decoder 19). It moved the
+  spine cells of three strip nets into their corridor's mouth and twelve
+  clock pins of the late u_dispatcher.row_clk leaf to a sibling leaf, and
+  after three passes of detailed routing (about 2.5 hours) left no
+  violation. On sign-off's `--only slack,electrical,clocks` run, electrical
+  and clocks then pass (worst slew 302.7 ps at SS, clock slew 59.75 ps at
+  TT), but hold at FF fails by 4.9 ps on 9 u_dispatcher.bus_row to
+  gen_column[2].u_bus_tap paths, whose launch clock now comes earlier; the
+  register ECO took it from -6.2 ps only. Decoder 19 had no full sign-off
+  run. A hold round with buffers ahead of the clock round's routing, or a
+  clock round that bounds a moved pin's arrival shift, is next. `make
+  signoff` from a clean checkout would now take the ECO into the top and
+  end on that hold miss; it has not been run.
 - The top's timing views of decoder 18 give a maximum clock tree path below
   the minimum at TT and FF (FF: 203.8 against 255.1 ps for `clk`), which no
   register's arrival bears out; the Integration note says what a parent
