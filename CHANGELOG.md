@@ -1,5 +1,14 @@
 # Changelog
 
+## Unreleased
+
+- The routed ECO (`make top-eco-route`, `make engine-eco-route`, ff8c528) is
+  part of `top-all` and `engine-all`: a slew round at SS and a clock round
+  at TT on sign-off's extraction, one detailed route for both. On a copy of
+  decoder 18 (run decoder 19) it cleared the slew pin and the TT clock slew
+  at sign-off and left hold at FF 4.9 ps short on 9 paths; decoder 19 had
+  no full sign-off run and is not released. On engine 11 it changes nothing.
+
 ## 1.0
 
 The first hand-off of the block to the controller's integration, at commit
