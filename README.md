@@ -107,7 +107,8 @@ figures). In short:
   supply pins inside the engines, which the sign-off's deck leaves out only
   at the engine's own level. This is a `tool:` row, and
   `scripts/check_drc_macro_pins.py` stands in for it (it passes on decoder
-  18 and engine 11).
+  18 and engine 11). The row was last tried with signoff 1.6d, on decoder
+  18; decoder 19's drc was not run.
 - Hold at the top is +0.03 ps at FF (decoder 18), after a register ECO on
   sign-off's extraction made three u_framer.port_data registers RVT; the
   flow's own final report reads -21.6 ps there, since its port budgets
