@@ -228,17 +228,25 @@ top-eco-route: $(PLATFORM_STAMP)
 	$(call status,ldpc_decoder,after the routed ECO: $(TOP_RESULTS)/6_final.gds)
 
 # registers at the end of hold misses on sign-off's extraction at FF become
-# their RVT twins (flow/scripts/eco_flops.tcl), then the slow corner is
-# checked on its own extraction, and the final report and GDS are made again
+# their RVT twins (flow/scripts/eco_flops.tcl), and where that is not enough
+# the cells of the data path take a slower threshold, one a path a pass, if
+# their setup slack at FF is at least ECO_FLOPS_PATH_SETUP_GUARD (ps: a path
+# with 800 ps of setup slack at FF has about 300 ps of data delay there, a
+# short path at any corner); then the slow corner is checked on its own
+# extraction, which fails the stage on any setup miss, and the final report
+# and GDS are made again
 ECO_FLOPS_SPEF = build/ldpc_decoder/eco_spef/$(TOP_VARIANT)/flops
 ECO_FLOPS_HOLD_MARGIN ?= 2
+ECO_FLOPS_PATH_SETUP_GUARD ?= 800
+ECO_FLOPS_PATH_PASSES ?= 8
 
 top-eco-flops: $(PLATFORM_STAMP)
 	signoff run signoff/ldpc_decoder.toml -D variant=$(TOP_VARIANT) -D abstract=$(TOP_ENGINE_ABSTRACT) \
 		-D engine_variant=$(ENGINE_VARIANT) --only parasitics --out $(ECO_FLOPS_SPEF)
 	$(call top_orfs,run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_flops.tcl RUN_LOG_NAME_STEM=6_0_eco_flops \
 		ECO_KIND=hold CORNERS=fast ECO_SPEF=$(CURDIR)/$(ECO_FLOPS_SPEF)/parasitics/FF.spef \
-		ECO_HOLD_MARGIN=$(ECO_FLOPS_HOLD_MARGIN))
+		ECO_HOLD_MARGIN=$(ECO_FLOPS_HOLD_MARGIN) ECO_PATH_SETUP_GUARD=$(ECO_FLOPS_PATH_SETUP_GUARD) \
+		ECO_PATH_PASSES=$(ECO_FLOPS_PATH_PASSES))
 	$(call top_orfs,run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_flops.tcl RUN_LOG_NAME_STEM=6_0_eco_flops_check \
 		ECO_KIND=check CORNERS=slow ECO_SPEF=$(CURDIR)/$(ECO_FLOPS_SPEF)/parasitics/SS.spef)
 	$(call top_orfs,do-6_report do-gds)

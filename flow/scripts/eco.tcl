@@ -30,7 +30,11 @@ slack_line "before the ECO"
 # clock gate included, become their LVT twins. The design's clock gates are
 # RVT, whose enable setup is the longest, and the hold pass below leaves
 # these cells alone.
-set setup_margin [sta::time_ui_sta $::env(ECO_SETUP_MARGIN)]
+# find_timing_paths -slack_max and get_property slack take and give the
+# user's unit (ps); up to decoder 20 these margins went through
+# sta::time_ui_sta first, so that the search saw them in seconds read as
+# ps, a margin of 0
+set setup_margin $::env(ECO_SETUP_MARGIN)
 set setup_cells {}
 for {set pass 1} {$pass <= 3} {incr pass} {
   set candidates {}
@@ -62,7 +66,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 
 # The flip-flops stay as they are, since their clock to output serves their
 # setup paths too.
-set margin [sta::time_ui_sta $::env(ECO_HOLD_MARGIN)]
+set margin $::env(ECO_HOLD_MARGIN)
 set swapped 0
 for {set pass 1} {$pass <= 5} {incr pass} {
   set candidates {}
@@ -97,7 +101,7 @@ utl::info FLW 962 "$swapped cells to RVT in all"
 # its RVT twin, whose clock to output is longer, where every setup path from
 # that flop keeps ECO_FLOP_SETUP_ROOM (ps) at the slow corner; on other
 # paths the LVT gates and buffers become RVT as above.
-set flop_room [sta::time_ui_sta $::env(ECO_FLOP_SETUP_ROOM)]
+set flop_room $::env(ECO_FLOP_SETUP_ROOM)
 set slow_swapped 0
 for {set pass 1} {$pass <= 3} {incr pass} {
   set candidates {}

@@ -46,7 +46,9 @@ if {$::env(ECO_KIND) eq "check"} {
     utl::error FLW 989 "timing misses at $::env(CORNERS) after the register ECO"
   }
 } else {
-set margin [sta::time_ui_sta $::env(ECO_HOLD_MARGIN)]
+# find_timing_paths -slack_max takes the user's unit (ps); up to decoder 20
+# the margin went through sta::time_ui_sta first, a margin of 0
+set margin $::env(ECO_HOLD_MARGIN)
 set swapped 0
 for {set pass 1} {$pass <= 3} {incr pass} {
   set changed 0
@@ -65,8 +67,81 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   }
   incr swapped $changed
   if {$changed == 0} break
+  sta::delays_invalid
 }
 utl::info FLW 979 "$swapped registers to RVT for hold"
+
+# Where the register's twin is not enough, the cells of the data path take
+# the next slower threshold (SLVT to LVT, LVT to RVT; same footprint and
+# pins), one cell a path a pass, from the capture end back to the launch
+# register. A cell is taken only if its output's setup slack at this corner
+# is at least ECO_PATH_SETUP_GUARD (ps), so that the paths through it keep
+# their setup at the slow corner, which the check session then times on its
+# own extraction. The clock path is never touched. In run decoder 19 the
+# clock round had moved nine launch registers of u_dispatcher.bus_row to a
+# leaf 10 to 20 ps earlier, and their paths into gen_column[2].u_bus_tap.row
+# missed hold at FF by up to 4.9 ps with RVT capture registers; each of these
+# paths runs through three LVT hold buffers and an LVT inverter.
+proc slower_twin {db name} {
+  if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $name -> base vt]} { return NULL }
+  return [$db findMaster [expr {$vt eq "SL" ? "${base}L" : "${base}R"}]]
+}
+set guard $::env(ECO_PATH_SETUP_GUARD)
+set path_swaps 0
+for {set pass 1} {$pass <= $::env(ECO_PATH_PASSES)} {incr pass} {
+  # path ends die with the next timing update, and a setup query is one:
+  # take the pin names first
+  set misses {}
+  foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 \
+      -endpoint_path_count 1 -slack_max $margin] {
+    set pins {}
+    foreach pin [[$path_end path] pins] { lappend pins [get_full_name $pin] }
+    lappend misses [list [get_full_name [get_property $path_end endpoint]] \
+      [get_full_name [get_property $path_end startpoint]] [get_property $path_end slack] $pins]
+  }
+  if {[llength $misses] == 0} break
+  set changed 0
+  set taken {}
+  foreach miss $misses {
+    lassign $miss endpoint startpoint slack pins
+    set chosen ""
+    # pins run from the endpoint back to the startpoint, then the clock path
+    foreach name [lrange $pins 1 end] {
+      if {$name eq $startpoint} break
+      set pin [get_pins -quiet $name]
+      if {$pin eq "" || [get_property $pin direction] ne "output"} continue
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst eq "NULL" || [lsearch -exact $taken [$inst getName]] >= 0} continue
+      set twin [slower_twin $db [[$inst getMaster] getName]]
+      if {$twin eq "NULL"} continue
+      set setup [get_property $pin slack_max]
+      if {$setup < $guard} {
+        utl::info FLW 909 [format "%s: setup %.1f ps under the guard; kept" [$inst getName] $setup]
+        continue
+      }
+      set chosen [list $inst $twin $setup]
+      break
+    }
+    if {$chosen eq ""} {
+      utl::warn FLW 912 [format "%s (hold %.1f ps): no cell of its data path can take a slower threshold" \
+        $endpoint $slack]
+      continue
+    }
+    lassign $chosen inst twin setup
+    utl::info FLW 909 [format "pass %d, %s (hold %.1f ps): %s %s to %s, setup %.1f ps" $pass $endpoint $slack \
+      [$inst getName] [[$inst getMaster] getName] [$twin getName] $setup]
+    $inst swapMaster $twin
+    lappend taken [$inst getName]
+    incr changed
+  }
+  incr path_swaps $changed
+  if {$changed == 0} break
+  # Timed incrementally after swaps between setup and hold queries, run
+  # decoder 20's first session read -362.4 ps of setup at FF, where a new
+  # session with the same swaps read +246.0 ps; all delays are found again.
+  sta::delays_invalid
+}
+utl::info FLW 909 "$path_swaps data-path cells to a slower threshold for hold"
 flop_slack "after"
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 }
