@@ -1,7 +1,7 @@
 include flow/common.mk
 
 .PHONY: signoff engine-all top-all views pictures engine-sources engine-report top-report \
-	top-cts top-route top-final top-eco top-eco-flops top-eco-route top-abstract
+	top-cts top-route top-final top-eco top-eco-flops top-eco-route top-eco-hold top-abstract
 .PHONY: platform engine-synth engine-floorplan engine-place engine-place-report engine-abstract \
 	engine-cts engine-route engine-final engine-eco engine-eco-route \
 	ci-engine-place ci-engine-checks clean-engine
@@ -202,7 +202,7 @@ top-eco: $(PLATFORM_STAMP)
 # routes both rounds' nets in detail, since a detailed route of the top takes
 # the better part of an hour however few the nets; it reads the same
 # extraction, since the slew round changes no clock net. Hold comes after,
-# in top-eco-flops. The targets stand below sign-off's limits (320 ps at the
+# in top-eco-hold and top-eco-flops. The targets stand below sign-off's limits (320 ps at the
 # pins, 60 ps at the clock pins at TT), since the new wires are judged on
 # the next extraction only.
 ECO_ROUTE_SPEF = build/ldpc_decoder/eco_spef/$(TOP_VARIANT)/route
@@ -226,6 +226,23 @@ top-eco-route: $(PLATFORM_STAMP)
 	$(call eco_round,clock,typical,TT,1)
 	$(call top_orfs,do-6_report do-gds)
 	$(call status,ldpc_decoder,after the routed ECO: $(TOP_RESULTS)/6_final.gds)
+
+# hold at the fast corner on a new extraction of the routed database: hold
+# buffers where a path has under ECO_ROUTE_HOLD_MARGIN (ps), then one
+# detailed route of their nets. The clock round moves launch registers to
+# an earlier leaf; in run decoder 19 that cost up to 10 ps of hold on paths
+# into gen_column[2].u_bus_tap.row, and an sr_data path into u_framer, whose
+# cells were RVT already, read -0.4 ps at FF.
+ECO_HOLD_SPEF = build/ldpc_decoder/eco_spef/$(TOP_VARIANT)/hold
+
+top-eco-hold: $(PLATFORM_STAMP)
+	signoff run signoff/ldpc_decoder.toml -D variant=$(TOP_VARIANT) -D abstract=$(TOP_ENGINE_ABSTRACT) \
+		-D engine_variant=$(ENGINE_VARIANT) --only parasitics --out $(ECO_HOLD_SPEF)
+	$(call top_orfs,run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_hold \
+		ECO_KIND=hold CORNERS=fast ECO_SPEF=$(CURDIR)/$(ECO_HOLD_SPEF)/parasitics/FF.spef ECO_DETAIL_ROUTE=1 \
+		$(call eco_route_args,$(ECO_ROUTE_SETUP_MARGIN),$(ECO_ROUTE_HOLD_MARGIN),$(ECO_ROUTE_SLEW_TARGET),$(ECO_ROUTE_CLOCK_SLEW_TARGET)))
+	$(call top_orfs,do-6_report do-gds)
+	$(call status,ldpc_decoder,after the routed hold ECO: $(TOP_RESULTS)/6_final.gds)
 
 # registers at the end of hold misses on sign-off's extraction at FF become
 # their RVT twins (flow/scripts/eco_flops.tcl), and where that is not enough
@@ -332,7 +349,7 @@ engine-all:
 
 top-all:
 	$(MAKE) --no-print-directory clean-top
-	$(MAKE) --no-print-directory top-synth top-place top-cts top-route top-final top-eco top-eco-route top-eco-flops top-report top-abstract
+	$(MAKE) --no-print-directory top-synth top-place top-cts top-route top-final top-eco top-eco-route top-eco-hold top-eco-flops top-report top-abstract
 
 # The views take sign-off's extraction, so they come after it; make's status
 # is the sign-off's.

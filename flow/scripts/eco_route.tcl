@@ -37,10 +37,15 @@ if {![file exists $::env(ECO_SPEF)]} {
   utl::error FLW 982 "no parasitics at $::env(ECO_SPEF)"
 }
 
+# The SDC is read after the parasitics, so that the reference registers of
+# the port budgets come from the extracted clock arrivals. Read before them
+# (up to run decoder 20), the budgets came from estimated arrivals: the hold
+# round of decoder 20 saw sr_data[29] into u_framer.port_data[29] over its
+# 4 ps margin and left it at -0.4 ps on the extraction.
+read_spef $::env(ECO_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(LDPC_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(ECO_SPEF)
 
 proc eco_slack {label} {
   utl::info FLW 983 [format "%s (%s): setup %.1f ps, hold %.1f ps" $label $::env(CORNERS) \
