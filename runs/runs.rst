@@ -399,6 +399,46 @@ the last column give the cause and the reports.
      - 0 (after three passes of detailed routing: 15, 15, 0)
      - 3 strip-net cells moved, 12 clock pins to a sibling leaf; electrical and clocks pass at sign-off (--only slack,electrical,clocks), hold fails at FF on 9 bus-tap paths; no full sign-off
      - ldpc_decoder_route
+   * - engine 12
+     - a copy of engine 11 from its routed database; ``make engine-final engine-eco`` of 4d375d6 (ECO margins in ps), 8 threads
+     - final, threshold ECO, final report, GDS
+     - +5.7 (flow, SS; unchanged)
+     - 0
+     - +4.5 (flow, FF, after the ECO; as engine 11)
+     - n/a
+     - n/a
+     - 2 cells to RVT as in engine 11; netlist and DEF identical to engine 11's; not signed off (same design)
+     - ldpc_engine_route
+   * - decoder 20
+     - a copy of decoder 19's final database; ``make top-eco-hold`` (before the SDC-order fix of 2ac73c3) and ``make top-eco-flops`` of 4d375d6, 12 threads
+     - routed hold round, final report, GDS, register ECO, sign-off (``--record``)
+     - +21.4 (sign-off, SS)
+     - 0
+     - -0.355 (sign-off, FF, 1 endpoint: sr_data[29])
+     - n/a
+     - 0 (one pass)
+     - 21 hold buffers on the bus-tap paths; SIGNOFF FAIL on slack (hold) and on the electrical and clocks pending rows (nothing under them); drc open (``tool:``, 3,614 markers)
+     - ldpc_decoder_route
+   * - decoder 21
+     - a copy of decoder 19's final database; the register ECO of 4d375d6 alone, 2 threads
+     - register ECO (no report, GDS or sign-off)
+     - +246.0 (flow, FF)
+     - 0
+     - -0.4 (flow, FF; -4.9 before)
+     - n/a
+     - n/a
+     - 8 registers and 28 data-path cells to a slower threshold; a test of the stage, not carried on
+     - ldpc_decoder_route
+   * - decoder 22
+     - a copy of decoder 20's final database; ``make top-eco-hold`` and ``make top-eco-flops`` of 2ac73c3, 12 threads
+     - routed hold round, final report, GDS, register ECO, sign-off (``--record``)
+     - +22.0 (sign-off, SS)
+     - 0
+     - +4.2 (sign-off, FF)
+     - n/a
+     - 0 (one pass)
+     - 8 hold buffers on sr_data paths; SIGNOFF OPEN, 28 checks passed, open on drc alone (``tool:``, 3,614 markers); own checks 11 of 11
+     - ldpc_decoder_route
 
 Figures of engines 6 to 9 and decoders 5 to 8 are with extracted parasitics and
 propagated clocks; the earlier rows are placement estimates. Report excerpts

@@ -4,10 +4,22 @@
 
 - The routed ECO (`make top-eco-route`, `make engine-eco-route`, ff8c528) is
   part of `top-all` and `engine-all`: a slew round at SS and a clock round
-  at TT on sign-off's extraction, one detailed route for both. On a copy of
-  decoder 18 (run decoder 19) it cleared the slew pin and the TT clock slew
-  at sign-off and left hold at FF 4.9 ps short on 9 paths; decoder 19 had
-  no full sign-off run and is not released. On engine 11 it changes nothing.
+  at TT on sign-off's extraction, one detailed route for both. On engine 11
+  it changes nothing.
+- `make top-eco-hold` (2ac73c3), in `top-all` after `top-eco-route`: a hold
+  round at FF on a new extraction of the routed top, with one detailed
+  route. The ECO sessions read the SDC after the parasitics, so that the
+  port budgets follow the extracted clock arrivals.
+- `make top-eco-flops` (4d375d6) also moves data-path cells to a slower
+  threshold where a capture register's RVT twin is not enough, and the ECO
+  scripts pass their margins in ps (a unit error had made them 0 ps; the
+  engine's ECO gives engine 11's netlist either way, run engine 12).
+- Run decoder 22 (decoder 18 through these stages, in runs decoder 19, 20
+  and 22): SIGNOFF OPEN with 28 checks passed, open only on the drc
+  `tool:` row; setup +22.0 ps at SS, hold +4.2 ps at FF, worst slew
+  302.7 ps, TT clock slew 59.75 ps; own checks 11 of 11. Not released:
+  `make views` and `signoff --release` have not been run on it, and
+  `make signoff` has not been run from a clean checkout on this flow.
 
 ## 1.0
 
