@@ -73,7 +73,7 @@ that name engine 9 and decoder 9 are from the flow of 2e2d8cb, confirmed by
 | Scan shift 100 MHz | engine met; top scan_shift setup +650.0 ps, hold +4.2 ps | engine 11, decoder 22 | met |
 | Uncertainty 35/8 ps, OCV 5%, macros 10% | `sdc` check passes at both levels | engine 11, decoder 22 | met |
 | Clock-domain crossings | every crossing listed and synchronized at both levels | engine 11, decoder 22 | met |
-| Timing model of the top against flat timing (tolerance 45 ps) | 22 ports over, all at SS and the model optimistic, up to +69.2 ps (`scan_in[2]` hold); 37 on decoder 9 | `scripts/model_vs_flat.sh`, decoder 18 | missed (Integration note, Timing model accuracy) |
+| Timing model of the top against flat timing (tolerance 45 ps) | 20 ports over, all at SS and the model optimistic, up to +68.0 ps (`scan_in[2]` hold); 22 on decoder 18, 37 on decoder 9 | `scripts/model_vs_flat.sh`, decoder 22 (`runs/reports/model_vs_flat_d22.txt`) | missed (Integration note, Timing model accuracy) |
 | Port budgets (445/500 ps streams, 5 ns APB) | `sdc` and `constrained` pass; port registers within 33.7 ps of the mean clock arrival at SS (bar 55.6; 34.2 ps in decoder 18) | engine 11, decoder 22 | met |
 | Engine inputs at the 300 ps that its views promise | setup +7.3 ps (SS), hold +6.5 ps (FF), every corner and mode | `scripts/engine_inputs.sh`, engine 11 | met |
 | Full scan, every chain shifts | engine 2 chains (2,308 and 2,307 flops), top 18 chains; SCAN PASS on the final netlists | `scripts/scan_shift_sim.sh`, engine 11, decoder 22 | met |
@@ -125,8 +125,9 @@ The open item is in `signoff/pending` (the top's drc row, with decoder
 - Each detailed route of an ECO at the top stops once on DRT-1231 at the SE
   pin of u_apb_regs.gen_entry[5].shift[13] (decoders 19, 20 and 22); the
   stage clears that net and routes again, which costs about five minutes.
-- The top's views and the model check were written on decoder 22
-  (`make top-abstract`, `scripts/model_vs_flat.sh`), but `make views` and
+- The top's views were written on decoder 22 (`make top-abstract`) and
+  compared with flat timing (`scripts/model_vs_flat.sh`: MODEL_FLAT FAIL,
+  20 misses at SS, the model optimistic by up to 68.0 ps), but `make views` and
   `signoff --release` have not been run on it, so release 1.0's views are
   still those of decoder 18.
 - The top's timing views of decoder 18, and those of decoder 22 again,
