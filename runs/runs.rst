@@ -410,7 +410,7 @@ the last column give the cause and the reports.
      - 2 cells to RVT as in engine 11; netlist and DEF identical to engine 11's; not signed off (same design)
      - ldpc_engine_route
    * - decoder 20
-     - a copy of decoder 19's final database; ``make top-eco-hold`` (before the SDC-order fix of 2ac73c3) and ``make top-eco-flops`` of 4d375d6, 12 threads
+     - a copy of decoder 19's final database; ``make top-eco-hold`` (before the SDC-order fix of d14f348) and ``make top-eco-flops`` of 4d375d6, 12 threads
      - routed hold round, final report, GDS, register ECO, sign-off (``--record``)
      - +21.4 (sign-off, SS)
      - 0
@@ -430,7 +430,7 @@ the last column give the cause and the reports.
      - 8 registers and 28 data-path cells to a slower threshold; a test of the stage, not carried on
      - ldpc_decoder_route
    * - decoder 22
-     - a copy of decoder 20's final database; ``make top-eco-hold`` and ``make top-eco-flops`` of 2ac73c3, 12 threads
+     - a copy of decoder 20's final database; ``make top-eco-hold`` and ``make top-eco-flops`` of d14f348, 12 threads
      - routed hold round, final report, GDS, register ECO, sign-off (``--record``)
      - +22.0 (sign-off, SS)
      - 0

@@ -6,7 +6,7 @@
   part of `top-all` and `engine-all`: a slew round at SS and a clock round
   at TT on sign-off's extraction, one detailed route for both. On engine 11
   it changes nothing.
-- `make top-eco-hold` (2ac73c3), in `top-all` after `top-eco-route`: a hold
+- `make top-eco-hold` (d14f348), in `top-all` after `top-eco-route`: a hold
   round at FF on a new extraction of the routed top, with one detailed
   route. The ECO sessions read the SDC after the parasitics, so that the
   port budgets follow the extracted clock arrivals.

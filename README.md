@@ -18,7 +18,7 @@ hardened engine.
 The block is **not signed off**, and is open only on a `tool:` row. The
 engine is SIGNOFF PASS (run engine 11: setup +7.3 ps, hold +6.5 ps;
 `signoff --release` passes too). The top on engine 11's views (run decoder
-22, routed ECO stages of 2ac73c3) is routed with no violation and passes
+22, routed ECO stages of d14f348) is routed with no violation and passes
 every check of sign-off but drc: setup +22.0 ps at SS and hold +4.2 ps at
 FF in both modes, every pin under the 320 ps slew limit (worst 302.7 ps at
 SS) and every register clock pin under 60 ps at TT. drc stays open on the
@@ -37,8 +37,8 @@ ECO (`top-eco-flops`). Decoder 22 went through these stages in three runs,
 each on a copy of the one before: decoder 19 (`top-eco-route` of ff8c528,
 whose third detailed-route pass ran from the saved database of the second
 in a session that does what the stage does there), decoder 20
-(`top-eco-hold` before the SDC-order fix of 2ac73c3, then `top-eco-flops`)
-and decoder 22 (`top-eco-hold` and `top-eco-flops` of 2ac73c3). From the
+(`top-eco-hold` before the SDC-order fix of d14f348, then `top-eco-flops`)
+and decoder 22 (`top-eco-hold` and `top-eco-flops` of d14f348). From the
 stages' times in these runs, a clean run would take 8 to 9 hours, about
 three of them in the ECOs' detailed routes. The threshold ECO
 (`flow/scripts/eco.tcl`) applies its margins only since 4d375d6 (before, a
@@ -58,7 +58,7 @@ SIGNOFF OPEN, 28 checks passed, open on drc alone, a `tool:` row;
 of afcab35, engine 11 with the engine flow of aa56abf, decoder 18 with the
 flow of b95a119 (which leaves the engine's flow as aa56abf had it, apart
 from the shared procedures of the tree step) and decoder 22 from it by the
-ECO stages of ff8c528 and 2ac73c3 (see the route records). The figures are
+ECO stages of ff8c528 and d14f348 (see the route records). The figures are
 in `runs/signoff.csv`, `runs/runs.rst` lists the runs and
 `runs/reports/own_checks_d22.txt` the own checks on them. Rows that name
 decoder 18 are from release 1.0 and were not run again on decoder 22. Rows
