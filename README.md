@@ -108,7 +108,7 @@ The open item is in `signoff/pending` (the top's drc row, with decoder
   `scripts/check_drc_macro_pins.py` stands in for it (it passes on decoder
   22 and engine 11). The row was tried again with signoff 1.6d on decoder
   20 and decoder 22, with the same 3,614 markers and no other judged rule.
-- Decoder 22 is signed off in every other check (SIGNOFF OPEN, 28 passed).
+- Decoder 22 passes every other check of sign-off (SIGNOFF OPEN, 28 passed).
   The classes that decoder 18 left open closed in the routed ECO stages:
   the slew pin output844/A (328.5 ps in decoder 18) read 228.0 ps in
   decoder 19, and no pin of decoder 22 is over the limit (worst
