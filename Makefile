@@ -341,15 +341,28 @@ ci:
 	bash scripts/ci.sh
 
 # the whole block from a clean start: the engine and its views, the top,
-# the sign-off of both levels and the own checks, then the hand-off views
+# the sign-off of both levels and the own checks, then the hand-off views.
+# The stages of each level run through flow/scripts/run_stages.sh, which
+# stamps each stage in build/stamps with the key of the committed inputs: a
+# run that was stopped goes on at the stage where it stopped, and a stage
+# runs again, with all after it, when what it reads has changed. The first
+# stage starts with a clean level; the ECO stages start again from the
+# database that they found. The top's stages follow the engine's last stamp.
+ENGINE_STAGES = engine-synth engine-floorplan engine-place engine-cts engine-route \
+	engine-final engine-eco engine-eco-route engine-report engine-abstract
+TOP_STAGES = top-synth top-place top-cts top-route top-final top-eco top-eco-route \
+	top-eco-hold top-eco-flops top-report top-abstract
+ENGINE_STAMPS = build/stamps/ldpc_engine/$(ENGINE_VARIANT)
+TOP_STAMPS = build/stamps/ldpc_decoder/$(TOP_VARIANT)
+
 engine-all:
-	$(MAKE) --no-print-directory clean-engine
-	$(MAKE) --no-print-directory engine-synth engine-floorplan engine-place engine-cts engine-route \
-		engine-final engine-eco engine-eco-route engine-report engine-abstract
+	MAKE='$(MAKE)' flow/scripts/run_stages.sh --stamps $(ENGINE_STAMPS) --results $(ENGINE_RESULTS) \
+		--clean clean-engine --in-place 'engine-eco engine-eco-route' $(ENGINE_STAGES)
 
 top-all:
-	$(MAKE) --no-print-directory clean-top
-	$(MAKE) --no-print-directory top-synth top-place top-cts top-route top-final top-eco top-eco-route top-eco-hold top-eco-flops top-report top-abstract
+	MAKE='$(MAKE)' flow/scripts/run_stages.sh --stamps $(TOP_STAMPS) --results $(TOP_RESULTS) \
+		$(if $(wildcard $(ENGINE_STAMPS)/engine-abstract),--after $(ENGINE_STAMPS)/engine-abstract) \
+		--clean clean-top --in-place 'top-eco top-eco-route top-eco-hold top-eco-flops' $(TOP_STAGES)
 
 # The views take sign-off's extraction, so they come after it; make's status
 # is the sign-off's.

@@ -179,7 +179,7 @@ Icarus Verilog, KLayout and Python 3 with NumPy.
 | Command | What it does |
 | --- | --- |
 | `make ci` | the test command: model self-test, regenerated cases, four-state reset check, `signoff --only lock,design,bench,mutants,coverage` at both levels, the engine through global placement with its checks, `signoff --early` at both levels, the floorplan settings check |
-| `make signoff` | both levels from a clean start to GDS with their threshold, routed, routed-hold and register ECO stages, and pictures, then `scripts/signoff_all.sh`: the sign-off of both levels and the own checks (scan shift, four-state on netlists, flat timing, commit bound, block targets, layout targets, engine feed points, engine inputs at 300 ps), then `make views` |
+| `make signoff` | both levels from a clean start to GDS with their threshold, routed, routed-hold and register ECO stages, and pictures (each stage stamped in `build/stamps` by `flow/scripts/run_stages.sh`, so that `make signoff` again after a stop goes on at the stage that was stopped), then `scripts/signoff_all.sh`: the sign-off of both levels and the own checks (scan shift, four-state on netlists, flat timing, commit bound, block targets, layout targets, engine feed points, engine inputs at 300 ps), then `make views` |
 | `make views` | the hand-off views of both levels in `build/views` from the final databases and sign-off's extraction, with `MANIFEST` (`flow/views.mk`, `scripts/views_manifest.py`) |
 | `make engine-synth engine-floorplan engine-place engine-cts engine-route engine-final engine-eco engine-eco-route engine-abstract` | the engine stage by stage, with its views |
 | `make top-synth top-place top-cts top-route top-final top-eco top-eco-route top-eco-hold top-eco-flops top-abstract` | the top on the engine's views (`top-eco-route`, `top-eco-hold` and `top-eco-flops` run sign-off's extraction first) |
