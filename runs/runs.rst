@@ -439,6 +439,16 @@ the last column give the cause and the reports.
      - 0 (one pass)
      - 8 hold buffers on sr_data paths; SIGNOFF OPEN, 28 checks passed, open on drc alone (``tool:``, 3,614 markers); own checks 11 of 11
      - ldpc_decoder_route
+   * - decoder 22, release 1.1
+     - decoder 22's databases, ``make views`` at a46ce5e, ``signoff --release`` (4 jobs)
+     - views, release sign-off
+     - +22.0 (sign-off, SS)
+     - 0
+     - +4.2 (sign-off, FF)
+     - n/a
+     - 3,614 M4.W.3 (``tool:``)
+     - SIGNOFF FAIL, 29 checks passed, record 22 of 22, failed drc alone; views manifest in ``runs/reports/views_manifest_d22.txt``
+     - ldpc_decoder_route
 
 Figures of engines 6 to 9 and decoders 5 to 8 are with extracted parasitics and
 propagated clocks; the earlier rows are placement estimates. Report excerpts

@@ -2,6 +2,21 @@
 
 ## Unreleased
 
+- `make signoff` goes on where it was stopped (a46ce5e): `engine-all` and
+  `top-all` run their stages through `flow/scripts/run_stages.sh`, which
+  stamps each stage with a key of the committed inputs' content and of the
+  stamp before it, and starts an ECO stage again from the database that it
+  found. A clean run takes about 8 hours, longer than a working session.
+
+## 1.1
+
+The second hand-off; the README's Release section names its commit.
+It hands over run decoder 22 on the views of run engine 11. The block is
+not signed off: the engine is, and the top is open on the drc `tool:` row
+alone.
+
+Changes since 1.0:
+
 - The routed ECO (`make top-eco-route`, `make engine-eco-route`, ff8c528) is
   part of `top-all` and `engine-all`: a slew round at SS and a clock round
   at TT on sign-off's extraction, one detailed route for both. On engine 11
@@ -14,12 +29,38 @@
   threshold where a capture register's RVT twin is not enough, and the ECO
   scripts pass their margins in ps (a unit error had made them 0 ps; the
   engine's ECO gives engine 11's netlist either way, run engine 12).
-- Run decoder 22 (decoder 18 through these stages, in runs decoder 19, 20
-  and 22): SIGNOFF OPEN with 28 checks passed, open only on the drc
-  `tool:` row; setup +22.0 ps at SS, hold +4.2 ps at FF, worst slew
-  302.7 ps, TT clock slew 59.75 ps; own checks 11 of 11. Not released:
-  `make views` and `signoff --release` have not been run on it, and
-  `make signoff` has not been run from a clean checkout on this flow.
+- The Integration note gives decoder 22's figures.
+
+Views: those of run engine 11 and run decoder 22, written by `make views`
+(copy of the manifest in `runs/reports/views_manifest_d22.txt`). The
+engine's views are those of release 1.0.
+
+Closed at this release, each with its run:
+
+- `ldpc_engine`: SIGNOFF PASS and `--release` PASS (run engine 11, as at
+  1.0).
+- `ldpc_decoder` (run decoder 22, decoder 18 through the three stages above
+  in runs decoder 19, 20 and 22): SIGNOFF OPEN with 28 checks passed, open
+  only on the drc `tool:` row; setup +22.0 ps at SS, hold +4.2 ps at FF,
+  worst slew 302.7 ps at SS (320 ps limit), TT clock slew 59.75 ps (60 ps
+  limit), port skew 33.7 ps, IR 0.65% VDD and 0.87% VSS, 299.5 mW, mutants
+  30 of 30 (`runs/reports/ldpc_decoder_d22_signoff.txt`).
+- The own checks of `scripts/signoff_all.sh` on engine 11 and decoder 22,
+  11 of 11 (`runs/reports/own_checks_d22.txt`).
+
+Open at this release:
+
+- drc: 3,614 M4.W.3 markers on the kit macros' supply pins inside the
+  engines, which the sign-off's deck does not recognise at the top
+  (`tool:`); `scripts/check_drc_macro_pins.py` stands in and passes.
+- `signoff --release` on decoder 22: SIGNOFF FAIL, 29 checks passed, record
+  22 of 22, failed drc alone, the `tool:` row, which a release may not
+  leave open (`runs/reports/ldpc_decoder_d22_release.txt`).
+- The timing model against flat timing: 20 misses at SS, the model
+  optimistic by up to 68.0 ps (`runs/reports/model_vs_flat_d22.txt`); the
+  views' maximum clock tree path is below the minimum at TT and FF.
+- `make signoff` from a clean checkout has not been completed on this flow:
+  decoder 22 was built stage by stage on copies of earlier runs.
 
 ## 1.0
 

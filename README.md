@@ -25,12 +25,12 @@ SS) and every register clock pin under 60 ps at TT. drc stays open on the
 markers over the kit macros' supply pins inside the engines, which the
 sign-off's deck does not recognise there (the `tool:` row in
 `signoff/pending`; `scripts/check_drc_macro_pins.py` stands in). Release
-1.0 (section Release) hands over decoder 18, which was open on slew and
-clock slew as well; decoder 22 came after it and has not been released.
+1.1 (section Release) hands over decoder 22; release 1.0 handed over
+decoder 18, which was open on slew and clock slew as well.
 The RTL is frozen at commit 97f5046 with one change since (afcab35, from
 the crossings report).
 
-`make signoff` at this commit has not been run in one piece. Its top-level
+`make signoff` at this commit has not been run to its end. Its top-level
 steps are those that built decoder 18, then the routed ECO
 (`top-eco-route`), the routed hold round (`top-eco-hold`) and the register
 ECO (`top-eco-flops`). Decoder 22 went through these stages in three runs,
@@ -40,7 +40,13 @@ in a session that does what the stage does there), decoder 20
 (`top-eco-hold` before the SDC-order fix of d14f348, then `top-eco-flops`)
 and decoder 22 (`top-eco-hold` and `top-eco-flops` of d14f348). From the
 stages' times in these runs, a clean run would take 8 to 9 hours, about
-three of them in the ECOs' detailed routes. The threshold ECO
+three of them in the ECOs' detailed routes, longer than a working session.
+Since a46ce5e each stage leaves a stamp (`flow/scripts/run_stages.sh`), so
+that `make signoff` run again on the same checkout goes on at the stage
+where it stopped. A run on a clean clone of a46ce5e built the engine
+identical to engine 11 (final netlist, DEF and the four views byte for
+byte, 58 minutes) and went on into the top's stages; it had not reached
+sign-off when this was written. The threshold ECO
 (`flow/scripts/eco.tcl`) applies its margins only since 4d375d6 (before, a
 unit error made them 0 ps): on a copy of engine 11 (run engine 12) it gives
 engine 11's netlist and DEF again; the top's threshold ECO has not been run
@@ -119,17 +125,15 @@ The open item is in `signoff/pending` (the top's drc row, with decoder
   the routed hold round (`top-eco-hold`) repaired it with 21 hold buffers
   in decoder 20 and 8 more on sr_data paths in decoder 22. Hold at FF is
   +4.2 ps.
-- `make signoff` from a clean checkout has not been run on this flow
-  (section above): decoder 22 was built stage by stage on copies, and the
-  third detailed-route pass of decoder 19 ran from a saved database.
+- `make signoff` from a clean checkout has not been run to its end on this
+  flow (section above): decoder 22 was built stage by stage on copies, and
+  the third detailed-route pass of decoder 19 ran from a saved database.
 - Each detailed route of an ECO at the top stops once on DRT-1231 at the SE
   pin of u_apb_regs.gen_entry[5].shift[13] (decoders 19, 20 and 22); the
   stage clears that net and routes again, which costs about five minutes.
-- The top's views were written on decoder 22 (`make top-abstract`) and
-  compared with flat timing (`scripts/model_vs_flat.sh`: MODEL_FLAT FAIL,
-  20 misses at SS, the model optimistic by up to 68.0 ps), but `make views` and
-  `signoff --release` have not been run on it, so release 1.0's views are
-  still those of decoder 18.
+- The top's views of decoder 22 (`make top-abstract`, released in 1.1)
+  were compared with flat timing (`scripts/model_vs_flat.sh`: MODEL_FLAT
+  FAIL, 20 misses at SS, the model optimistic by up to 68.0 ps).
 - The top's timing views of decoder 18, and those of decoder 22 again,
   give a maximum clock tree path below the minimum at TT and FF (decoder
   22 at FF: 206.8 against 259.0 ps for `clk`; decoder 18: 203.8 against
@@ -137,14 +141,35 @@ The open item is in `signoff/pending` (the top's drc row, with decoder
   register's arrival bears out; the Integration note says what a parent
   should take instead, and `scripts/model_vs_flat.sh` compares the views
   with flat timing (Integration note, Timing model accuracy).
-- `signoff --release` passes at the engine (engine 11) and failed at the
-  top on decoder 18 (section Release); it has not been run on decoder 22.
+- `signoff --release` passes at the engine (engine 11) and fails at the
+  top on decoder 22 on drc alone, the `tool:` row, which a release may not
+  leave open (section Release).
 - The top's tree builder meets the engines' insertion delay with chains of
   delay buffers ahead of the register tree, so the top's registers are
   clocked late and the clock gates early, which makes the input budgets into
   clock gates tight.
 
 ## Release
+
+Release 1.1 is the commit that first carries this paragraph
+(`CHANGELOG.md`). Its views are those of run engine 11 and run decoder 22,
+written by `make views` (at a46ce5e) with their checksums, runs and
+commits in `build/views/MANIFEST` (copy in
+`runs/reports/views_manifest_d22.txt`); the Integration note gives decoder
+22's figures.
+
+- Closed: the engine (SIGNOFF PASS, `--release` PASS, run engine 11); at the
+  top, every check of sign-off but drc, among them timing at every corner
+  and mode, electrical (worst slew 302.7 ps), clocks (TT clock slew
+  59.75 ps), grid, IR, power, port skew, function, equivalence, LVS,
+  mutants and die area, and every own check (run decoder 22).
+- Open at this release: the top's drc (`tool:`), and `make signoff` from a
+  clean checkout (section Open).
+- `signoff run signoff/ldpc_decoder.toml -j 4 -D variant=d22 -D
+  abstract=build/ldpc_engine/abstract_e11 -D engine_variant=e11 --release`
+  (run decoder 22): SIGNOFF FAIL, 29 checks passed, record 22 of 22; failed
+  drc alone, on its `tool:` row
+  (`runs/reports/ldpc_decoder_d22_release.txt`).
 
 Release 1.0 is commit b94c884 (`CHANGELOG.md`); the commit after it only writes this name. Its views are those
 of run engine 11 and run decoder 18, written by `make views` with their
