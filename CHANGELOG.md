@@ -10,7 +10,7 @@
 
 ## 1.1
 
-The second hand-off; the README's Release section names its commit.
+The second hand-off, at commit bcf50da.
 It hands over run decoder 22 on the views of run engine 11. The block is
 not signed off: the engine is, and the top is open on the drc `tool:` row
 alone.

@@ -151,8 +151,8 @@ The open item is in `signoff/pending` (the top's drc row, with decoder
 
 ## Release
 
-Release 1.1 is the commit that first carries this paragraph
-(`CHANGELOG.md`). Its views are those of run engine 11 and run decoder 22,
+Release 1.1 is commit bcf50da (`CHANGELOG.md`); the commit after it only
+writes this name. Its views are those of run engine 11 and run decoder 22,
 written by `make views` (at a46ce5e) with their checksums, runs and
 commits in `build/views/MANIFEST` (copy in
 `runs/reports/views_manifest_d22.txt`); the Integration note gives decoder
