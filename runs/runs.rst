@@ -449,6 +449,16 @@ the last column give the cause and the reports.
      - 3,614 M4.W.3 (``tool:``)
      - SIGNOFF FAIL, 29 checks passed, record 22 of 22, failed drc alone; views manifest in ``runs/reports/views_manifest_d22.txt``
      - ldpc_decoder_route
+   * - engine and decoder ``base``, ``make signoff``
+     - a46ce5e, clean clone, both levels from synthesis, 8 and 12 threads
+     - engine: every stage, identical to engine 11 (netlist, DEF, views); top: through ``top-eco``, failed in ``top-eco-route``
+     - +20.1 (top, SS, sign-off extraction before the routed ECO)
+     - n/a
+     - +11.9 (top, SS, same)
+     - n/a
+     - 15 detailed-route violations left after four passes of the clock round (FLW-0987), the same 15 as decoder 19's
+     - make signoff failed (exit 2) after 5 h 23 min; ``runs/reports/make_signoff_a46ce5e.txt``
+     - ldpc_decoder_route
 
 Figures of engines 6 to 9 and decoders 5 to 8 are with extracted parasitics and
 propagated clocks; the earlier rows are placement estimates. Report excerpts

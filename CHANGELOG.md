@@ -7,6 +7,10 @@
   stamps each stage with a key of the committed inputs' content and of the
   stamp before it, and starts an ECO stage again from the database that it
   found. A clean run takes about 8 hours, longer than a working session.
+- `make signoff` on a clean clone of a46ce5e failed in `top-eco-route`: the
+  clock round's detailed route left 15 violations after four passes in one
+  session (`runs/reports/make_signoff_a46ce5e.txt`). The engine came out
+  identical to engine 11.
 
 ## 1.1
 

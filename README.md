@@ -45,8 +45,16 @@ Since a46ce5e each stage leaves a stamp (`flow/scripts/run_stages.sh`), so
 that `make signoff` run again on the same checkout goes on at the stage
 where it stopped. A run on a clean clone of a46ce5e built the engine
 identical to engine 11 (final netlist, DEF and the four views byte for
-byte, 58 minutes) and went on into the top's stages; it had not reached
-sign-off when this was written. The threshold ECO
+byte, in 58 minutes) and the top through `top-eco`, and then failed in
+`top-eco-route` after 5 h 23 min in all (`runs/reports/make_signoff_a46ce5e.txt`):
+the clock round's detailed route left 15 violations, shorts and spacing of
+three clock nets, and three repair passes in the same session left the same
+15 (FLW-0987). They are the 15 that decoder 19's clock round left, which a
+pass in a new session on the saved database cleared there. The likely
+cause is that a second `detailed_route` in one session does not read the
+design again (its log has no DRT-0149 or DRT-0150), so the repair passes
+must run in a session of their own; this has not been changed or run yet.
+The threshold ECO
 (`flow/scripts/eco.tcl`) applies its margins only since 4d375d6 (before, a
 unit error made them 0 ps): on a copy of engine 11 (run engine 12) it gives
 engine 11's netlist and DEF again; the top's threshold ECO has not been run
@@ -125,9 +133,11 @@ The open item is in `signoff/pending` (the top's drc row, with decoder
   the routed hold round (`top-eco-hold`) repaired it with 21 hold buffers
   in decoder 20 and 8 more on sr_data paths in decoder 22. Hold at FF is
   +4.2 ps.
-- `make signoff` from a clean checkout has not been run to its end on this
-  flow (section above): decoder 22 was built stage by stage on copies, and
-  the third detailed-route pass of decoder 19 ran from a saved database.
+- `make signoff` from a clean checkout fails on this flow: on a clean clone
+  of a46ce5e it stopped in `top-eco-route` with 15 detailed-route
+  violations after four passes in one session (section above). Decoder 22
+  was built stage by stage on copies, and the third detailed-route pass of
+  decoder 19 ran in a new session from a saved database.
 - Each detailed route of an ECO at the top stops once on DRT-1231 at the SE
   pin of u_apb_regs.gen_entry[5].shift[13] (decoders 19, 20 and 22); the
   stage clears that net and routes again, which costs about five minutes.
