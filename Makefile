@@ -99,6 +99,7 @@ engine-eco-route: $(PLATFORM_STAMP)
 		--out $(ENGINE_ECO_ROUTE_SPEF)
 	$(call engine_eco_round,slew,slow,SS,0)
 	$(call engine_eco_round,clock,typical,TT,1)
+	$(call eco_repairs,$(ENGINE_RESULTS),clock,$(call orfs,ldpc_engine,$(ENGINE_VARIANT),$(call eco_repair_args,clock,typical)))
 	$(call orfs,ldpc_engine,$(ENGINE_VARIANT),do-6_report do-gds)
 	$(call status,ldpc_engine,after the routed ECO: $(ENGINE_RESULTS)/6_final.gds)
 
@@ -214,6 +215,26 @@ ECO_ROUTE_CLOCK_SLEW_TARGET ?= 55
 ECO_ROUTE_CLOCK_MIN_GAIN ?= 5
 eco_route_args = ECO_SETUP_MARGIN=$(1) ECO_HOLD_MARGIN=$(2) ECO_SLEW_LIMIT=$(ECO_ROUTE_SLEW_LIMIT) \
 	ECO_SLEW_TARGET=$(3) ECO_CLOCK_SLEW_TARGET=$(4) ECO_CLOCK_MIN_GAIN=$(ECO_ROUTE_CLOCK_MIN_GAIN)
+# A round whose detailed routing leaves violations saves its database and
+# the marker 6_0_eco_KIND_route.open, and does not write 6_1_fill.odb; each
+# repair pass (flow/scripts/eco_route_repair.tcl) then runs in an OpenROAD
+# session of its own, up to ECO_ROUTE_REPAIRS passes, and the stage fails on
+# a marker left after the last. A repair pass in the round's own session
+# changed nothing (the clean run of a46ce5e: the same 15 violations after
+# three passes); one in a new session routed the same 15 to none (decoder 19).
+ECO_ROUTE_REPAIRS ?= 3
+# $(call eco_repair_args,KIND,CORNERS) with $$pass set by eco_repairs
+eco_repair_args = run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route_repair.tcl \
+	RUN_LOG_NAME_STEM=6_0_eco_$(1)_repair$$pass ECO_KIND=$(1) CORNERS=$(2) ECO_PASS=$$pass
+# $(call eco_repairs,RESULTS,KIND,ORFS COMMAND)
+eco_repairs = for pass in $$(seq 1 $(ECO_ROUTE_REPAIRS)); do \
+		test -f $(1)/6_0_eco_$(2)_route.open || break; \
+		$(3) || exit 1; \
+	done; \
+	if test -f $(1)/6_0_eco_$(2)_route.open; then \
+		echo "FLW: the $(2) round's routing left violations after $(ECO_ROUTE_REPAIRS) repair passes: $$(cat $(1)/6_0_eco_$(2)_route.open)"; \
+		exit 1; \
+	fi
 # $(call eco_round,KIND,CORNERS,SPEF corner,ECO_DETAIL_ROUTE)
 eco_round = $(call top_orfs,run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_$(1) \
 		ECO_KIND=$(1) CORNERS=$(2) ECO_SPEF=$(CURDIR)/$(ECO_ROUTE_SPEF)/parasitics/$(3).spef ECO_DETAIL_ROUTE=$(4) \
@@ -224,6 +245,7 @@ top-eco-route: $(PLATFORM_STAMP)
 		-D engine_variant=$(ENGINE_VARIANT) --only parasitics --out $(ECO_ROUTE_SPEF)
 	$(call eco_round,slew,slow,SS,0)
 	$(call eco_round,clock,typical,TT,1)
+	$(call eco_repairs,$(TOP_RESULTS),clock,$(call top_orfs,$(call eco_repair_args,clock,typical)))
 	$(call top_orfs,do-6_report do-gds)
 	$(call status,ldpc_decoder,after the routed ECO: $(TOP_RESULTS)/6_final.gds)
 
@@ -241,6 +263,7 @@ top-eco-hold: $(PLATFORM_STAMP)
 	$(call top_orfs,run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_hold \
 		ECO_KIND=hold CORNERS=fast ECO_SPEF=$(CURDIR)/$(ECO_HOLD_SPEF)/parasitics/FF.spef ECO_DETAIL_ROUTE=1 \
 		$(call eco_route_args,$(ECO_ROUTE_SETUP_MARGIN),$(ECO_ROUTE_HOLD_MARGIN),$(ECO_ROUTE_SLEW_TARGET),$(ECO_ROUTE_CLOCK_SLEW_TARGET)))
+	$(call eco_repairs,$(TOP_RESULTS),hold,$(call top_orfs,$(call eco_repair_args,hold,fast)))
 	$(call top_orfs,do-6_report do-gds)
 	$(call status,ldpc_decoder,after the routed hold ECO: $(TOP_RESULTS)/6_final.gds)
 

@@ -459,6 +459,16 @@ the last column give the cause and the reports.
      - 15 detailed-route violations left after four passes of the clock round (FLW-0987), the same 15 as decoder 19's
      - make signoff failed (exit 2) after 5 h 23 min; ``runs/reports/make_signoff_a46ce5e.txt``
      - ldpc_decoder_route
+   * - decoder ``base`` of the clean run of a46ce5e, repair pass in a new session
+     - ``flow/scripts/eco_route_repair.tcl`` of the commit after 7f8fa39, on the database saved after the clock round's fourth pass, 12 threads
+     - one repair pass of ``top-eco-route``'s clock round (8 nets cleared, seed 2)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 15 violations before; 427, 396, 390 and 0 after the router's four iterations, as in decoder 19's pass in a new session
+     - 0 violations, ``6_1_fill.odb`` written, 73 min 53 s; ``runs/reports/eco_repair_session_a46ce5e.txt``
+     - ldpc_decoder_route
 
 Figures of engines 6 to 9 and decoders 5 to 8 are with extracted parasitics and
 propagated clocks; the earlier rows are placement estimates. Report excerpts

@@ -222,57 +222,76 @@ proc ldpc_eco_find {block kind name} {
   return $object
 }
 
-# Violations left after detailed routing (run decoder 19's clock round: 15,
-# shorts of the two leaf nets with signal nets and spacing of two tree nets
-# with non-default rules to the rails, after 60 iterations): the nets that
-# they name lose their wires and are routed once more, up to
-# ECO_ROUTE_REPAIRS (3) passes. A pass that ends on the same violations as
-# the one before (decoder 19: the same 15 twice) also takes the tree's
-# non-default rule off those nets, whose double spacing the rails beside
-# the register pins leave no room for, and routes with another seed
-# (-or_seed, the pass number). The database is saved after each pass, and
-# the stage fails on violations left after the last one.
-proc ldpc_eco_route_repairs {block attempts drc_report first_pass previous} {
-  set repairs [expr {[info exists ::env(ECO_ROUTE_REPAIRS)] ? $::env(ECO_ROUTE_REPAIRS) : 3}]
-  for {set pass $first_pass} {1} {incr pass} {
-    set violations [detailed_route_num_drvs]
-    utl::info FLW 986 "detailed routing after the ECO (pass $pass): $violations violations"
-    orfs_write_db $::env(RESULTS_DIR)/6_0_eco_$::env(ECO_KIND)_route.odb
-    if {$violations == 0} return
-    if {$pass >= $repairs} {
-      utl::error FLW 987 "the ECO's routing left $violations violations ($drc_report)"
-    }
-    set handle [open $drc_report r]
-    set text [read $handle]
-    close $handle
-    set found [ldpc_eco_violations $text]
-    set names [lsort -unique [regexp -all -inline {net:[^ \n]+} $text]]
-    set again [expr {$found eq $previous}]
-    set previous $found
-    set cleared 0
-    set rules 0
-    foreach name $names {
-      set net [ldpc_eco_find $block Net [string range $name 4 end]]
-      if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
-      if {$again && [$net getNonDefaultRule] ne "NULL"} {
-        $net setNonDefaultRule NULL
-        incr rules
-      }
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr cleared
-      }
-    }
-    if {$cleared == 0} {
-      utl::error FLW 907 "the ECO's routing left $violations violations on no signal or clock net ($drc_report)"
-    }
-    utl::warn FLW 908 [format "pass %d: %d nets of the %d violations lose their wires and are routed again%s" \
-      $pass $cleared $violations [expr {$again ? ", as in the pass before; $rules lose their non-default rule, seed [expr {$pass + 1}]" : ""}]]
-    file rename -force $drc_report $drc_report.$pass
-    set ::ldpc_eco_seed [expr {$again ? $pass + 1 : ""}]
-    ldpc_eco_detailed_route $block $attempts $drc_report
+# The end of a detailed routing pass of the ECO (pass 0 in eco_route.tcl,
+# the repair passes in eco_route_repair.tcl): the database is saved as
+# 6_0_eco_KIND_route.odb. With violations left, the marker
+# 6_0_eco_KIND_route.open names the pass and the count, and the next pass
+# runs in an OpenROAD session of its own (the Makefile's eco_repairs); 1 is
+# returned only when no violation is left.
+# A repair pass in the same session as the pass before it changed nothing:
+# in the clean run of a46ce5e, three such passes (wires cleared, the
+# non-default rule taken off, seeds 2 and 3) each ended on the same 15
+# violations as pass 0, and their logs show no DRT-0149 or DRT-0150 (the
+# router reading the design again). In run decoder 19 the same 15 routed to
+# none in a pass in a new session on the saved database.
+proc ldpc_eco_route_pass {pass} {
+  set kind $::env(ECO_KIND)
+  set marker $::env(RESULTS_DIR)/6_0_eco_${kind}_route.open
+  set violations [detailed_route_num_drvs]
+  utl::info FLW 986 "detailed routing after the ECO (pass $pass): $violations violations"
+  orfs_write_db $::env(RESULTS_DIR)/6_0_eco_${kind}_route.odb
+  if {$violations == 0} {
+    file delete $marker
+    return 1
   }
+  set handle [open $marker w]
+  puts $handle "pass $pass: $violations violations ($::env(REPORTS_DIR)/6_0_eco_${kind}_drc.rpt)"
+  close $handle
+  utl::warn FLW 987 "pass $pass of the ECO's routing left $violations violations; 6_1_fill.odb is not written, and the next pass runs in a new session ($marker)"
+  return 0
+}
+
+# The repair pass (eco_route_repair.tcl): the nets that the last pass's
+# violations name lose their wires and the tree's non-default rule (double
+# spacing, for which the rails beside the register pins leave no room: run
+# decoder 19's clock round, shorts of two leaf nets with signal nets and
+# spacing of two tree nets to the rails), and are routed again with the
+# seed pass + 1 (-or_seed; seed 2 routed decoder 19's 15 to none).
+# Returns the number of nets cleared.
+proc ldpc_eco_clear_violations {block drc_report pass} {
+  if {![file exists $drc_report]} {
+    utl::error FLW 988 "no detailed routing report at $drc_report"
+  }
+  set handle [open $drc_report r]
+  set text [read $handle]
+  close $handle
+  set found [ldpc_eco_violations $text]
+  if {[llength $found] == 0} {
+    utl::error FLW 989 "no violation could be read from $drc_report"
+  }
+  set cleared 0
+  set rules 0
+  foreach name [lsort -unique [regexp -all -inline {net:[^ \n]+} $text]] {
+    set net [ldpc_eco_find $block Net [string range $name 4 end]]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr rules
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  if {$cleared == 0} {
+    utl::error FLW 907 "the ECO's routing left [llength $found] violations on no signal or clock net with wires ($drc_report)"
+  }
+  utl::warn FLW 908 [format "repair pass %d: %d nets of the %d violations lose their wires and are routed again (%d lose their non-default rule), seed %d" \
+    $pass $cleared [llength $found] $rules [expr {$pass + 1}]]
+  file rename -force $drc_report $drc_report.[expr {$pass - 1}]
+  set ::ldpc_eco_seed [expr {$pass + 1}]
+  return $cleared
 }
 
 # the violations of a detailed routing report, as a sorted list of

@@ -238,26 +238,31 @@ foreach net $retyped {
 # It can stop with DRT-1231 (a pin without access point) on a net that was
 # not touched (run decoder 19's slew round: the SE pin of a register of
 # u_apb_regs); that net then loses its wires too, and routing starts again,
-# up to ECO_ROUTE_ATTEMPTS times.
+# up to ECO_ROUTE_ATTEMPTS times. Violations left after it are repaired in
+# sessions of their own (flow/scripts/eco_route_repair.tcl), which then fill
+# and write 6_1_fill.odb; this session does so only when none is left.
 set detail_route [expr {![info exists ::env(ECO_DETAIL_ROUTE)] || $::env(ECO_DETAIL_ROUTE)}]
+file delete $::env(RESULTS_DIR)/6_0_eco_$::env(ECO_KIND)_route.open
 
+set clean 1
 if {[dict size $touched] > 0 && $detail_route} {
   set attempts [expr {[info exists ::env(ECO_ROUTE_ATTEMPTS)] ? $::env(ECO_ROUTE_ATTEMPTS) : 6}]
   set drc_report $::env(REPORTS_DIR)/6_0_eco_$::env(ECO_KIND)_drc.rpt
   ldpc_eco_detailed_route $block $attempts $drc_report
-  ldpc_eco_route_repairs $block $attempts $drc_report 0 {}
+  set clean [ldpc_eco_route_pass 0]
 }
 
-if {$detail_route} {
-  filler_placement $::env(FILL_CELLS)
+if {$clean} {
+  if {$detail_route} {
+    filler_placement $::env(FILL_CELLS)
+  }
+  global_connect
+  check_placement
+  if {[dict size $touched] > 0} {
+    estimate_parasitics -global_routing
+    eco_slack "after the ECO, on global-route estimates of every wire"
+  } else {
+    eco_slack "after the ECO, nothing changed"
+  }
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 }
-global_connect
-check_placement
-
-if {[dict size $touched] > 0} {
-  estimate_parasitics -global_routing
-  eco_slack "after the ECO, on global-route estimates of every wire"
-} else {
-  eco_slack "after the ECO, nothing changed"
-}
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
