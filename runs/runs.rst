@@ -460,7 +460,7 @@ the last column give the cause and the reports.
      - make signoff failed (exit 2) after 5 h 23 min; ``runs/reports/make_signoff_a46ce5e.txt``
      - ldpc_decoder_route
    * - decoder ``base`` of the clean run of a46ce5e, repair pass in a new session
-     - ``flow/scripts/eco_route_repair.tcl`` of the commit after 7f8fa39, on the database saved after the clock round's fourth pass, 12 threads
+     - ``flow/scripts/eco_route_repair.tcl`` of 3f92f36, on the database saved after the clock round's fourth pass, 12 threads
      - one repair pass of ``top-eco-route``'s clock round (8 nets cleared, seed 2)
      - n/a
      - n/a
@@ -468,6 +468,16 @@ the last column give the cause and the reports.
      - n/a
      - 15 violations before; 427, 396, 390 and 0 after the router's four iterations, as in decoder 19's pass in a new session
      - 0 violations, ``6_1_fill.odb`` written, 73 min 53 s; ``runs/reports/eco_repair_session_a46ce5e.txt``
+     - ldpc_decoder_route
+   * - decoder 22, drc tried again
+     - ``signoff run ... --only drc`` (signoff 1.6d), 4 threads
+     - drc alone
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 3,614 M4.W.3 markers, byte for byte those of the release run; ``scripts/check_drc_macro_pins.py``: all on kit macro supply pins
+     - drc OPEN on its ``tool:`` row, 4,833 s; ``runs/reports/ldpc_decoder_d22_drc_retry.txt``
      - ldpc_decoder_route
 
 Figures of engines 6 to 9 and decoders 5 to 8 are with extracted parasitics and

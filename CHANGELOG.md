@@ -11,6 +11,14 @@
   clock round's detailed route left 15 violations after four passes in one
   session (`runs/reports/make_signoff_a46ce5e.txt`). The engine came out
   identical to engine 11.
+- Each repair pass of a routed ECO round runs in an OpenROAD session of its
+  own (3f92f36, `flow/scripts/eco_route_repair.tcl`, the Makefile's
+  `eco_repairs`): on the database where that clean run stopped, one pass
+  routed the 15 violations to none in 74 minutes
+  (`runs/reports/eco_repair_session_a46ce5e.txt`).
+- The top's drc row, tried again on decoder 22 with signoff 1.6d, read the
+  same 3,614 markers, all on kit macro supply pins
+  (`runs/reports/ldpc_decoder_d22_drc_retry.txt`).
 
 ## 1.1
 

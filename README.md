@@ -52,8 +52,12 @@ three clock nets, and three repair passes in the same session left the same
 15 (FLW-0987). They are the 15 that decoder 19's clock round left, which a
 pass in a new session on the saved database cleared there. The likely
 cause is that a second `detailed_route` in one session does not read the
-design again (its log has no DRT-0149 or DRT-0150), so the repair passes
-must run in a session of their own; this has not been changed or run yet.
+design again (its log has no DRT-0149 or DRT-0150). Since 3f92f36 each
+repair pass runs in a session of its own (`flow/scripts/eco_route_repair.tcl`):
+on the database where that run stopped, one such pass routed the 15 to
+none in 74 minutes (`runs/reports/eco_repair_session_a46ce5e.txt`). A new
+`make signoff` on a clean clone of 3f92f36 has been started and has not
+ended at this commit.
 The threshold ECO
 (`flow/scripts/eco.tcl`) applies its margins only since 4d375d6 (before, a
 unit error made them 0 ps): on a copy of engine 11 (run engine 12) it gives
@@ -121,7 +125,9 @@ The open item is in `signoff/pending` (the top's drc row, with decoder
   at the engine's own level. This is a `tool:` row, and
   `scripts/check_drc_macro_pins.py` stands in for it (it passes on decoder
   22 and engine 11). The row was tried again with signoff 1.6d on decoder
-  20 and decoder 22, with the same 3,614 markers and no other judged rule.
+  20 and decoder 22, and once more on decoder 22 (`--only drc`,
+  `runs/reports/ldpc_decoder_d22_drc_retry.txt`), each time with the same
+  3,614 markers and no other judged rule.
 - Decoder 22 passes every other check of sign-off (SIGNOFF OPEN, 28 passed).
   The classes that decoder 18 left open closed in the routed ECO stages:
   the slew pin output844/A (328.5 ps in decoder 18) read 228.0 ps in
@@ -133,9 +139,11 @@ The open item is in `signoff/pending` (the top's drc row, with decoder
   the routed hold round (`top-eco-hold`) repaired it with 21 hold buffers
   in decoder 20 and 8 more on sr_data paths in decoder 22. Hold at FF is
   +4.2 ps.
-- `make signoff` from a clean checkout fails on this flow: on a clean clone
+- `make signoff` from a clean checkout has not passed: on a clean clone
   of a46ce5e it stopped in `top-eco-route` with 15 detailed-route
-  violations after four passes in one session (section above). Decoder 22
+  violations after four passes in one session (section above); the repair
+  passes now run in sessions of their own, and the run on 3f92f36 has not
+  ended at this commit. Decoder 22
   was built stage by stage on copies, and the third detailed-route pass of
   decoder 19 ran in a new session from a saved database.
 - Each detailed route of an ECO at the top stops once on DRT-1231 at the SE
