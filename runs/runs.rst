@@ -479,6 +479,26 @@ the last column give the cause and the reports.
      - 3,614 M4.W.3 markers, byte for byte those of the release run; ``scripts/check_drc_macro_pins.py``: all on kit macro supply pins
      - drc OPEN on its ``tool:`` row, 4,833 s; ``runs/reports/ldpc_decoder_d22_drc_retry.txt``
      - ldpc_decoder_route
+   * - decoder ``base`` of the clean run of a46ce5e, later stages trial
+     - 3f92f36, ``TOP_NUM_CORES=6``, from the repair pass's ``6_1_fill.odb``
+     - ``do-6_report do-gds``, ``top-eco-hold`` (28 hold buffers, one detailed route), ``top-eco-flops`` (1 register to RVT), ``top-report``, ``top-abstract``; then the top's sign-off of the result
+     - +21.3 (SS)
+     - n/a
+     - +3.7 (FF)
+     - n/a
+     - hold round: pass 0 left 0 violations (452, 320, 316, 1 and 0 by iteration)
+     - each stage ended; sign-off passed slack, electrical, clocks, mutants and the other checks that ended by the landing (power and ir could not run without the engine's sign-off report); ``runs/reports/late_stages_trial_3f92f36.txt``
+     - ldpc_decoder_route
+   * - engine and decoder ``base``, ``make signoff``
+     - 3f92f36, clean clone, empty HOME, 8 and 12 threads
+     - engine: every stage (82 min), final netlist, DEF and the four views byte for byte those of engine 11; top: ``top-synth`` to ``top-eco`` ended, ``top-eco-route`` running at the landing
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``top-route``: the same violation counts by iteration as the clean run of a46ce5e, 0 at the end
+     - not ended at the landing; it goes on at ``top-eco-route`` from its stamps
+     - ldpc_decoder_route
 
 Figures of engines 6 to 9 and decoders 5 to 8 are with extracted parasitics and
 propagated clocks; the earlier rows are placement estimates. Report excerpts

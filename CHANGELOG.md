@@ -16,6 +16,10 @@
   `eco_repairs`): on the database where that clean run stopped, one pass
   routed the 15 violations to none in 74 minutes
   (`runs/reports/eco_repair_session_a46ce5e.txt`).
+- `make signoff` on a clean clone of 3f92f36: the engine came out identical
+  to engine 11 again and the top reached `top-eco-route`; the run has not
+  ended. The later stages, tried from the repaired database, each ended
+  (`runs/reports/late_stages_trial_3f92f36.txt`).
 - The top's drc row, tried again on decoder 22 with signoff 1.6d, read the
   same 3,614 markers, all on kit macro supply pins
   (`runs/reports/ldpc_decoder_d22_drc_retry.txt`).

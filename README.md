@@ -55,9 +55,15 @@ cause is that a second `detailed_route` in one session does not read the
 design again (its log has no DRT-0149 or DRT-0150). Since 3f92f36 each
 repair pass runs in a session of its own (`flow/scripts/eco_route_repair.tcl`):
 on the database where that run stopped, one such pass routed the 15 to
-none in 74 minutes (`runs/reports/eco_repair_session_a46ce5e.txt`). A new
-`make signoff` on a clean clone of 3f92f36 has been started and has not
-ended at this commit.
+none in 74 minutes (`runs/reports/eco_repair_session_a46ce5e.txt`). From
+that database, the later stages of 3f92f36 (`top-eco-hold`, `top-eco-flops`,
+`top-report`, `top-abstract`, at 6 threads) each ended, and the top's
+sign-off of the result read setup +21.3 ps at SS and hold +3.7 ps at FF
+(`runs/reports/late_stages_trial_3f92f36.txt`); this trial is not the
+clean run. A new `make signoff` on a clean clone of 3f92f36 has built the
+engine identical to engine 11 again (82 minutes) and the top through
+`top-eco`, and was in `top-eco-route` at this commit; it has not ended,
+and its stamps let it go on from there.
 The threshold ECO
 (`flow/scripts/eco.tcl`) applies its margins only since 4d375d6 (before, a
 unit error made them 0 ps): on a copy of engine 11 (run engine 12) it gives
