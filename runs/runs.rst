@@ -487,7 +487,7 @@ the last column give the cause and the reports.
      - +3.7 (FF)
      - n/a
      - hold round: pass 0 left 0 violations (452, 320, 316, 1 and 0 by iteration)
-     - each stage ended; sign-off passed slack, electrical, clocks, mutants and the other checks that ended by the landing (power and ir could not run without the engine's sign-off report); ``runs/reports/late_stages_trial_3f92f36.txt``
+     - each stage ended; sign-off SIGNOFF FAIL, 24 passed (slack, electrical, clocks, mutants among them), drc open on the same 3,614 M4.W.3 markers (``scripts/check_drc_macro_pins.py`` PASS), power, ir and levels errored and record failed on power_mw, since the trial's build had no engine sign-off report; ``runs/reports/late_stages_trial_3f92f36.txt``
      - ldpc_decoder_route
    * - engine and decoder ``base``, ``make signoff``
      - 3f92f36, clean clone, empty HOME, 8 and 12 threads

@@ -58,7 +58,10 @@ on the database where that run stopped, one such pass routed the 15 to
 none in 74 minutes (`runs/reports/eco_repair_session_a46ce5e.txt`). From
 that database, the later stages of 3f92f36 (`top-eco-hold`, `top-eco-flops`,
 `top-report`, `top-abstract`, at 6 threads) each ended, and the top's
-sign-off of the result read setup +21.3 ps at SS and hold +3.7 ps at FF
+sign-off of the result read setup +21.3 ps at SS and hold +3.7 ps at FF,
+passed 24 checks with drc open on the same 3,614 markers over the kit
+macros' pins, and could not run power, ir and levels, which read the
+engine's sign-off report that the trial's build lacked
 (`runs/reports/late_stages_trial_3f92f36.txt`); this trial is not the
 clean run. A new `make signoff` on a clean clone of 3f92f36 has built the
 engine identical to engine 11 again (82 minutes) and the top through
