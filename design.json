@@ -77,7 +77,8 @@
       "+test=forward",
       "+test=list_zero",
       "+test=gap",
-      "+test=order"
+      "+test=order",
+      "+test=late_stop"
     ]
   },
   "spec": "doc/specification.rst",

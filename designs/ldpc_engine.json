@@ -66,7 +66,8 @@
       "+test=forward",
       "+test=list_zero",
       "+test=gap",
-      "+test=order"
+      "+test=order",
+      "+test=late_stop"
     ]
   },
   "spec": "doc/specification.rst",

@@ -60,9 +60,9 @@ module ldpc_collector #(
   logic                   codeword_credited;
 
   // An unloading engine needs five credits in hand when five reads remain,
-  // or its busy falls late. A buffer must cover the nine credits in flight
-  // between this register and its own input plus those five, 14 entries with
-  // the present engine. The other four are slack for engine latency.
+  // or its busy falls late. A buffer must cover the twelve credits in flight
+  // between this register and its own input plus those five, 17 entries with
+  // the present engine. The last one is slack for engine latency.
   assign issue = codewords_owed != 4'd0 && reserved[credit_engine[0]] < COUNT_WIDTH'(DEPTH);
   assign codeword_credited = issue && credits_given == 8'd255;
 

@@ -117,6 +117,7 @@ module ldpc_engine #(
   logic [8:0]  unload_count;
   logic [6:0]  credits;
   logic        settled;
+  logic        speculating;
   logic        zero_q;
   logic        framing_flag;
   logic [4:0]  last_flip_iteration;
@@ -129,6 +130,9 @@ module ldpc_engine #(
   logic [4:0]  iteration_next;
   logic [39:0] entry_next;
   logic        unload_start;
+  logic        unload_resume;
+  logic        speculate;
+  logic        squash;
   logic        unload_active;
   logic [8:0]  unload_issued;
   logic        unload_issue;
@@ -140,6 +144,15 @@ module ldpc_engine #(
   // zero_q shows the last load update from the second iteration cycle on
   assign stop_seen = zero_q && settled;
 
+  // Convergence by the last load row or by a flip in the last five rows of
+  // an iteration is seen only after rows 0 to 4 have been read again. Those
+  // reads are therefore also issued as unload reads, while credits allow, and
+  // their beats wait in the output delay line. Convergence seen by the time
+  // row 4 is in stage A keeps them, and the unload goes on from there. Else
+  // they are squashed, their credits are given back and the iteration goes
+  // on. A flip of row 0 or later is seen only after that point, and it makes
+  // the unload start again from row 0.
+
   // next bank access
   always_comb begin
     phase_next = phase;
@@ -148,6 +161,9 @@ module ldpc_engine #(
     row_next = row_a;
     iteration_next = iteration_a;
     unload_start = 1'b0;
+    unload_resume = 1'b0;
+    speculate = 1'b0;
+    squash = 1'b0;
 
     case (phase)
       PHASE_IDLE, PHASE_LOAD: begin
@@ -163,6 +179,7 @@ module ldpc_engine #(
               iterate_next = 1'b1;
               row_next = 8'd0;
               iteration_next = 5'd1;
+              speculate = 1'b1;
             end
           end
         end else if (phase == PHASE_IDLE) begin
@@ -171,7 +188,9 @@ module ldpc_engine #(
       end
 
       PHASE_ITERATE: begin
-        if (stop_seen || (row_a == 8'd255 && iteration_a == cap)) begin
+        if (stop_seen && speculating) begin
+          unload_resume = 1'b1;
+        end else if (stop_seen || (row_a == 8'd255 && iteration_a == cap)) begin
           unload_start = 1'b1;
         end else begin
           read_next = 1'b1;
@@ -179,6 +198,11 @@ module ldpc_engine #(
           row_next = row_a + 8'd1;
           if (row_a == 8'd255) begin
             iteration_next = iteration_a + 5'd1;
+            speculate = 1'b1;
+          end else if (speculating && row_a != 8'd4) begin
+            speculate = 1'b1;
+          end else if (speculating) begin
+            squash = 1'b1;
           end
         end
       end
@@ -187,12 +211,17 @@ module ldpc_engine #(
       end
     endcase
 
-    // unload reads against credits
-    unload_active = unload_start || phase == PHASE_UNLOAD;
-    unload_issued = unload_start ? 9'd0 : unload_count;
-    unload_issue = unload_active && !unload_issued[8] && credits != 7'd0;
-    unload_count_next = unload_issued + 9'(unload_issue);
-    credits_next = credits + 7'(credit_q) - 7'(unload_issue);
+    // unload reads against credits. A speculative read is an unload read
+    // only while every row before it was one
+    unload_active = unload_start || unload_resume || phase == PHASE_UNLOAD;
+    unload_issued = (unload_start || (speculate && !speculating)) ? 9'd0 : unload_count;
+    if (speculate) begin
+      unload_issue = unload_issued == {1'b0, row_next} && credits != 7'd0;
+    end else begin
+      unload_issue = unload_active && !unload_issued[8] && credits != 7'd0;
+    end
+    unload_count_next = squash ? 9'd0 : unload_issued + 9'(unload_issue);
+    credits_next = credits + 7'(credit_q) - 7'(unload_issue) + (squash ? 7'(unload_count) : 7'd0);
 
     if (unload_active && unload_count_next[8]) begin
       phase_next = PHASE_IDLE;
@@ -232,6 +261,7 @@ module ldpc_engine #(
       unload_count <= 9'd0;
       credits <= 7'd0;
       settled <= 1'b0;
+      speculating <= 1'b0;
       busy <= 1'b0;
     end else begin
       phase <= phase_next;
@@ -241,6 +271,7 @@ module ldpc_engine #(
       unload_count <= unload_count_next;
       credits <= credits_next;
       settled <= phase == PHASE_ITERATE;
+      speculating <= speculate;
       busy <= load_q || (busy && !busy_fall);
     end
   end
@@ -316,7 +347,7 @@ module ldpc_engine #(
       unload_m <= 1'b0;
     end else begin
       valid_m <= read_q && iterate_a;
-      unload_m <= read_q && unload_a;
+      unload_m <= read_q && unload_a && !squash;
     end
   end
 
@@ -721,11 +752,45 @@ module ldpc_engine #(
     end
   end
 
-  // unload output
-  logic [31:0] unload_symbols;
+  // unload output, three cycles behind stage M so that a speculative beat
+  // is squashed before it leaves
+  localparam int DELAY = 3;
+
+  logic [31:0]            unload_symbols;
+  logic [DELAY-1:0]       beat_valid;
+  logic [DELAY-1:0]       beat_first;
+  logic [DELAY-1:0]       beat_last;
+  logic [DELAY-1:0][31:0] beat_data;
 
   for (genvar l = 0; l < 8; l++) begin : g_unload
     assign unload_symbols[4 * l +: 4] = list_m[l][8 * decision_m[l] +: 4];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n_q) begin
+      beat_valid <= '0;
+    end else begin
+      beat_valid <= {beat_valid[DELAY-2:0], unload_m} & {DELAY{!squash}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    beat_first <= {beat_first[DELAY-2:0], row_m == 8'd0};
+    beat_last <= {beat_last[DELAY-2:0], row_m == 8'd255};
+  end
+
+  always_ff @(posedge clk) begin
+    if (unload_m) begin
+      beat_data[0] <= unload_symbols;
+    end
+  end
+
+  for (genvar i = 1; i < DELAY; i++) begin : g_beat
+    always_ff @(posedge clk) begin
+      if (beat_valid[i - 1]) begin
+        beat_data[i] <= beat_data[i - 1];
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -735,16 +800,16 @@ module ldpc_engine #(
       out_last <= 1'b0;
       out_status <= 7'd0;
     end else begin
-      out_valid <= unload_m;
-      out_first <= unload_m && row_m == 8'd0;
-      out_last <= unload_m && row_m == 8'd255;
-      out_status <= (unload_m && row_m == 8'd255) ? status_hold : 7'd0;
+      out_valid <= beat_valid[DELAY-1] && !squash;
+      out_first <= beat_valid[DELAY-1] && beat_first[DELAY-1] && !squash;
+      out_last <= beat_valid[DELAY-1] && beat_last[DELAY-1];
+      out_status <= (beat_valid[DELAY-1] && beat_last[DELAY-1]) ? status_hold : 7'd0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (unload_m) begin
-      out_data <= unload_symbols;
+    if (beat_valid[DELAY-1]) begin
+      out_data <= beat_data[DELAY-1];
     end
   end
 
