@@ -8,10 +8,7 @@ set odb $::env(REPORT_ODB)
 set stem [file rootname $odb]
 read_db $::env(RESULTS_DIR)/$odb
 
-set ::clock_tree_built 1
-read_sdc $::env(LDPC_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_propagated_clock [all_clocks]
 set spef $::env(RESULTS_DIR)/$stem.spef
 if {[file exists $spef]} {
   read_spef $spef
@@ -21,6 +18,9 @@ if {[file exists $spef]} {
   estimate_parasitics -placement
   set parasitics "estimated from placement"
 }
+set ::clock_tree_built 1
+read_sdc $::env(LDPC_SDC)
+set_propagated_clock [all_clocks]
 
 # register and clock gate clock pins, partitions aside
 set limit $::env(LDPC_CLOCK_SLEW_TYPICAL)

@@ -359,11 +359,11 @@ if {[info exists ::env(LDPC_CLOCK_BUFFER_REACH)]} {
 
 # Port budgets follow the built tree: the SDC is read again with the clock
 # tree marked as built, so that at_mean_arrival gives the tree's arrival.
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(LDPC_SDC)
 set_propagated_clock [all_clocks]
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
 
 # the timer's clock pin of each register, by the register's name, for the
 # two steps below (the top's)
@@ -522,9 +522,9 @@ if {[info exists ::env(LDPC_PORT_SKEW_GOAL)]} {
   utl::info FLW 959 "[dict size $registers] registers on port paths, [dict size $gates] of them behind clock gates; $inserted delay buffers"
   if {$inserted > 0} {
     # the port budgets' reference register follows the new mean
+    estimate_parasitics -placement
     read_sdc $::env(LDPC_SDC)
     set_propagated_clock [all_clocks]
-    estimate_parasitics -placement
   }
 }
 

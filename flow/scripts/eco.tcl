@@ -9,10 +9,12 @@ load_design 6_1_fill.odb 6_1_fill.sdc
 set block [ord::get_db_block]
 set db [ord::get_db]
 
+# parasitics first: at_mean_arrival picks the port budgets' reference
+# register from the clock arrivals at the time the SDC is read
+read_spef $::env(RESULTS_DIR)/6_final.spef
 set ::clock_tree_built 1
 read_sdc $::env(LDPC_SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(RESULTS_DIR)/6_final.spef
 
 proc slack_line {label} {
   foreach corner {slow fast} {

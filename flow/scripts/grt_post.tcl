@@ -3,10 +3,10 @@
 # placement estimates as each port's reference, and in run decoder 6a that
 # register lay 21 ps after the routed mean at FF, which the hold repair of
 # this stage never saw. The hold repair is then run again to the same margins.
+estimate_parasitics -global_routing
 set ::clock_tree_built 1
 read_sdc $::env(LDPC_SDC)
 set_propagated_clock [all_clocks]
-estimate_parasitics -global_routing
 report_worst_slack -min
 
 global_route -start_incremental

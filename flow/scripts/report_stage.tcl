@@ -3,10 +3,6 @@ set odb $::env(REPORT_ODB)
 set stem [file rootname $odb]
 load_design $odb $::env(REPORT_SDC)
 
-# the project's SDC, read again with the tree built
-set ::clock_tree_built 1
-read_sdc $::env(LDPC_SDC)
-set_propagated_clock [all_clocks]
 set spef $::env(RESULTS_DIR)/$stem.spef
 if {[file exists $spef]} {
   read_spef $spef
@@ -16,6 +12,11 @@ if {[file exists $spef]} {
   estimate_parasitics -placement
   set parasitics "estimated from placement"
 }
+
+# the project's SDC, read again with the tree built and the parasitics in
+set ::clock_tree_built 1
+read_sdc $::env(LDPC_SDC)
+set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -21,18 +21,21 @@ if {$stage >= 4} {
   set ::clock_tree_built 1
 }
 
-# The views come from an SDC without set_driving_cell, because
-# write_timing_model would count the port's driver into every arc.
-read_sdc $::env(ABSTRACT_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-if {$stage >= 4} {
-  set_propagated_clock [all_clocks]
-}
 set spef $::env(RESULTS_DIR)/[file rootname $odb].spef
 if {[file exists $spef]} {
   read_spef $spef
 } else {
   estimate_parasitics -placement
+}
+
+# The views come from an SDC without set_driving_cell, because
+# write_timing_model would count the port's driver into every arc. It is
+# read after the parasitics, since at_mean_arrival picks its reference
+# register from the clock arrivals at that time.
+read_sdc $::env(ABSTRACT_SDC)
+if {$stage >= 4} {
+  set_propagated_clock [all_clocks]
 }
 
 write_timing_model -library_name ${design}_${corner} $out_dir/${design}_${corner}.lib
