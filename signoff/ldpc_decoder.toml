@@ -77,14 +77,20 @@ reason = "each domain learns that the other is in reset from that domain's synch
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_regs.cap", "u_apb_regs.enable", "u_apb_regs.status_request", "u_apb_regs.threshold", "u_status_bridge.acknowledge", "core_idle", "loader_busy"]
-reason = "single registers, static while they cross, flags that are read as status, or toggled as one bit of a request and acknowledge handshake, each through a two-flop synchronizer"
+from = ["u_apb_regs.enable", "u_apb_regs.status_request", "u_status_bridge.acknowledge", "core_idle", "loader_busy"]
+reason = "single bits, a level that is static while it crosses, flags that are read as status, or toggled as one bit of a request and acknowledge handshake, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_regs.gen_entry[*].coefficient", "u_apb_regs.gen_entry[*].shift"]
 to = ["u_table_loader.cfg_entry"]
 reason = "the master copy of the code table is refused writes while ENABLE is set, and the loader copies it only after the synchronized ENABLE"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.threshold", "u_apb_regs.cap"]
+to = ["u_table_loader.cfg_threshold", "u_table_loader.cfg_cap"]
+reason = "T and the cap are refused writes while ENABLE or LOADER_BUSY is set, and the loader copies them with the table, on a clock that its copy state gates and through an AND with the synchronized ENABLE"
 
 [[crossing]]
 scheme = "qualified"
