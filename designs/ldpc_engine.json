@@ -59,15 +59,14 @@
       "+test=mean_six",
       "+test=stalls +seed=1",
       "+test=resets +seed=2",
-      "+test=cap",
+      "+test=cap,late_stop",
       "+test=framing",
       "+test=reconfig",
       "+test=apb_errors",
       "+test=forward",
       "+test=list_zero",
       "+test=gap",
-      "+test=order",
-      "+test=late_stop"
+      "+test=order"
     ]
   },
   "spec": "doc/specification.rst",
