@@ -231,7 +231,7 @@ Runs
        correctly with the table or not taken until the table is written again.
        An APB reset alone loses no codeword.
      - L1, L2, L4, Resets, reset synchronizer bypass
-   * - ``+test=cap``
+   * - ``+test=cap,late_stop``, first test
      - Set ``threshold`` (T 15, cap 1) first after the reset, then set ``cap``
        (cap 3, codewords that do not converge).
      - At least one case codeword stops at the cap. Every fix of set
@@ -290,6 +290,25 @@ Runs
      - Set ``order``, iteration counts from 0 to the cap of 20.
      - Return in order of acceptance.
      - In-order return
+   * - ``+test=cap,late_stop``, second test
+     - After the cap test, in the same run, with the block disabled and
+       configured again. Sets ``late_stop/full`` (T 8, cap 1, random soft
+       reads) and ``late_stop/late`` (T 8, cap 20), both streams always ready.
+       In an idle block: the cap-1 codeword once on each engine, then
+       codewords with one wrong bit of magnitude 1 in symbol 8r + 7, which
+       flip once, in iteration 1 at row r (0 to 7 and 248 to 255). Then a
+       codeword whose last flip is in iteration 6, row 255, followed by eight
+       converged at load, the ninth to engine 0 again. Then 24 codewords whose
+       last flip is in iteration 6, rows 251 to 255.
+     - Each single-flip codeword takes no longer, from its first beat
+       accepted to its last payload beat, than the cap-1 codeword on the same
+       engine. The six-iteration codeword takes at most that plus 5 x 256.
+       ``sr_ready`` never low from the first beat of the nine codewords to
+       the last beat of the ninth, which is taken at most 2,048 cycles after
+       the first's last beat. ``sr_ready`` never low inside the 24-codeword
+       stream, and every interval between its accepted first beats 256 cycles
+       or fewer. The figures are printed as INFO lines.
+     - Busy time of 256 x (N + 2) whatever the row of the last flip (O1)
 
 Iteration time
 ~~~~~~~~~~~~~~
@@ -555,7 +574,7 @@ bench from zero and from all-ones start states (24 runs each).
        loader), and its first ``cfg_write`` reaches an engine's input
        register 6 edges after that engine's ``busy`` register fell (return
        registers at the column and the centre, the loader's start and write
-       registers, the column tap and the input register).
+       registers, the bus tap register and the input register).
 
 The engine's draw over all of its logic keeps two survivors that the pick set
 does not reach: ``zero[3]`` stuck at 0 in ``satisfied_before`` of lane 0,

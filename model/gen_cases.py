@@ -603,6 +603,91 @@ def plain(name, main, seed, count):
     return case
 
 
+# Codewords of the late_stop run. LATE_SEED and an index give a draw of
+# late_draw(). The indices were found by late_search() over indices 0 to
+# 79,999 at SEVERE, T 8, with 8 lanes (about 26 minutes on one core, so CI
+# does not run it): each draw converges with its last flip in iteration 6 at
+# the row given. LATE_CASE2 is the first codeword of the nine of the second
+# part of the run, LATE_STREAM the codewords of its third part.
+LATE_SEED = 1016
+LATE_CASE2 = (21341, 255)
+LATE_STREAM = ((36720, 255), (3882, 251), (42742, 255), (6722, 252), (49403, 255), (1466, 253),
+               (51796, 255), (28460, 254), (60151, 255), (7659, 251), (65872, 255), (17519, 252),
+               (70152, 255), (5489, 253), (21341, 255), (32506, 254))
+LATE_ROWS = tuple(range(8)) + tuple(range(248, 256))
+
+
+def late_draw(main, index):
+    rng = np.random.default_rng([LATE_SEED, index])
+    word = main.encode(rng)
+    return channel(rng, word, SEVERE)
+
+
+def late_search(main, start, count, iteration=6, rows=range(251, 256)):
+    """Indices of late_draw() whose last flip is in the given rows of the given
+    iteration at T 8 (the search that found LATE_CASE2 and LATE_STREAM)."""
+    hits = []
+    for index in range(start, start + count):
+        result = decode_sequential(main.table, candidate_lists(late_draw(main, index)), THRESHOLD_RESET,
+                                   iteration, LANES)
+        if result.converged and result.stop[0] == iteration and result.stop[1] in rows:
+            hits.append((index, result.stop[1]))
+    return hits
+
+
+def late_stop(main):
+    """Sets of the late_stop run, at T 8 with the main code.
+
+    late_stop/full, cap 1: a codeword of random soft reads, which runs the one
+    iteration and does not converge.
+
+    late_stop/late, cap 20:
+      0 to 15   a valid codeword read at magnitude 3 with one wrong bit of
+                magnitude 1 in symbol 8r + 7, r in LATE_ROWS (0 to 7, then
+                248 to 255), which makes one flip, in iteration 1 at row r,
+                and converges (status 0x03)
+      16        LATE_CASE2, last flip in iteration 6 at row 255 (status 0x0d)
+      17 to 24  valid codewords read at magnitude 3 (converged at load)
+      25 on     LATE_STREAM, last flip in iteration 6 at rows 251 to 255
+    """
+    rng = np.random.default_rng(1017)
+    full = CaseSet("late_stop/full", main, THRESHOLD_RESET, 1)
+    full.add([int(value) for value in rng.integers(0, 4096, size=SYMBOLS)])
+    if full.results[0].converged or full.results[0].status != 0x02:
+        raise RuntimeError("late_stop/full: the random codeword has status %02x" % full.results[0].status)
+
+    late = CaseSet("late_stop/late", main, THRESHOLD_RESET, CAP_RESET)
+    for row in LATE_ROWS:
+        word = main.encode(rng)
+        reads = clean_reads(word)
+        symbol = LANES * row + LANES - 1
+        bit = int(rng.integers(4))
+        magnitudes = [3, 3, 3, 3]
+        magnitudes[bit] = 1
+        reads[symbol] = soft_read(int(word[symbol]) ^ (1 << bit), magnitudes)
+        late.add(reads)
+        result = late.results[-1]
+        if ([flip[:3] for flip in result.flips] != [(1, row, LANES - 1)] or not result.converged
+                or result.stop != (1, row) or result.symbols != [int(value) for value in word]):
+            raise RuntimeError("late_stop: the single error at row %d gives flips %s" % (row, result.flips))
+
+    def add_late(index, row):
+        late.add(late_draw(main, index))
+        result = late.results[-1]
+        if not (result.converged and result.iterations == 6 and result.stop == (6, row)):
+            raise RuntimeError("late_stop: draw %d stops at %s, converged %d, expected (6, %d)"
+                               % (index, result.stop, result.converged, row))
+
+    add_late(*LATE_CASE2)
+    for _ in range(8):
+        late.add(clean_reads(main.encode(rng)))
+        if late.results[-1].status != 0x01:
+            raise RuntimeError("late_stop: a clean codeword does not converge at load")
+    for index, row in LATE_STREAM:
+        add_late(index, row)
+    return [full, late]
+
+
 def generate(root):
     main = TestCode(MAIN_SEED)
     second = TestCode(SECOND_SEED)
@@ -623,7 +708,7 @@ def generate(root):
         list_zero(main),
         plain("gap", main, 1012, 16),
         order(main),
-    ]
+    ] + late_stop(main)
     for case in sets:
         case.write(root)
         counts = [outcome(result) for result in case.results]
@@ -702,8 +787,16 @@ def main():
     parser.add_argument("--check", action="store_true", help="decode every written set again from its files")
     parser.add_argument("--stats", action="store_true", help="print the iteration distributions and threshold sweep")
     parser.add_argument("--lanes", type=int, choices=(8, 4), default=LANES, help="engine lane count (default 8)")
+    parser.add_argument("--late-search", nargs=2, type=int, metavar=("START", "COUNT"),
+                        help="print the late_stop draws in START to START + COUNT - 1 whose last flip is in "
+                             "iteration 6, rows 251 to 255, and write no case")
     args = parser.parse_args()
     LANES = args.lanes
+
+    if args.late_search:
+        for index, row in late_search(TestCode(MAIN_SEED), *args.late_search):
+            print("draw %d: last flip in iteration 6, row %d" % (index, row))
+        return 0
 
     sets = generate(args.out)
     failures = 0

@@ -83,7 +83,9 @@ module ldpc_decoder_tb;
   );
 
   // run control
+  typedef string string_queue [$];
   string test_name = "";
+  string_queue tests;
   string run_name = "";
   int seed = 0;
   real clk_period_ns = 1.111;
@@ -223,6 +225,7 @@ module ldpc_decoder_tb;
   int next_item_id = 0;
   int next_serial = 0;
   longint latency_of_item [int];
+  longint return_last_cycle_of_item [int];
   longint accept_cycle_of_item [int];
   longint accept_first_cycles [$];
   longint return_first_cycles [$];
@@ -555,6 +558,7 @@ module ldpc_decoder_tb;
         if (!last) fail($sformatf("%s: no pl_last on beat 256", describe(chosen)));
         else if (receive_beat != BEATS - 1) fail($sformatf("%s: pl_last on beat %0d, expected on beat 256", describe(chosen), receive_beat + 1));
         latency_of_item[chosen.item_id] = receive_first_cycle - chosen.accept_cycle;
+        return_last_cycle_of_item[chosen.item_id] = cycle;
         retire(chosen);
         codewords_checked++;
       end
@@ -1617,6 +1621,247 @@ module ldpc_decoder_tb;
     check_counters(1);
   endtask
 
+  // late_stop: busy time of an engine whose codeword converges in the last
+  // rows of an iteration (Interface, Throughput; Specification, Decision
+  // memory and convergence). Layout of set late_stop/late, written by
+  // late_stop() in model/gen_cases.py; set late_stop/full holds one codeword
+  // that runs its one iteration (cap 1) without converging.
+  localparam int LATE_FLIPS = 0;          // 16 codewords, one flip in iteration 1, lane 7, row late_flip_row(n)
+  localparam int LATE_CASE2 = 16;         // last flip in iteration 6, row 255
+  localparam int LATE_CLEAN = 17;         // eight codewords converged at load
+  localparam int LATE_STREAM = 25;        // to the end of the set: last flip in iteration 6, rows 251 to 255
+  localparam int LATE_STREAM_SENDS = 24;
+  localparam int ITERATION_CYCLES = 256;  // 2,048 / LANES at LANES = 8
+
+  // soft-read beats as taken, and sr_ready from the first beat of one item
+  // to the last beat of another
+  longint last_beat_cycle_of_item [int];
+  int watch_first_item = -1;
+  int watch_last_item = -1;
+  bit watch_open = 1'b0;
+  int watch_ready_low = 0;
+  int watch_valid_low = 0;
+  longint watch_first_low = -1;
+
+  always @(posedge clk) begin
+    if (sr_valid && sr_ready && sr_row == 0 && sr_item_id == watch_first_item) watch_open = 1'b1;
+    if (watch_open) begin
+      if (!sr_ready) begin
+        if (watch_ready_low == 0) watch_first_low = cycle;
+        watch_ready_low++;
+      end
+      if (!sr_valid) watch_valid_low++;
+    end
+    if (sr_valid && sr_ready && sr_last) begin
+      last_beat_cycle_of_item[sr_item_id] = cycle;
+      if (sr_item_id == watch_last_item) watch_open = 1'b0;
+    end
+  end
+
+  function automatic void watch_items(int first_id, int last_id);
+    watch_first_item = first_id;
+    watch_last_item = last_id;
+    watch_open = 1'b0;
+    watch_ready_low = 0;
+    watch_valid_low = 0;
+    watch_first_low = -1;
+  endfunction
+
+  // rows 0 to 7, then 248 to 255
+  function automatic int late_flip_row(int n);
+    return (n < 8) ? n : 240 + n;
+  endfunction
+
+  // the one beat in which the payload differs from the hard decisions, or -1
+  // when none or more than one does; lanes gets the differing lanes
+  function automatic int changed_beat(int slot, int index, output logic [7:0] lanes);
+    logic [31:0] hard;
+    logic [31:0] decided;
+    int found;
+    found = -1;
+    lanes = '0;
+    for (int r = 0; r < BEATS; r++) begin
+      hard = hard_decision(case_reads[(slot*MAX_CODEWORDS + index)*BEATS + r][95:0]);
+      decided = case_payload[(slot*MAX_CODEWORDS + index)*BEATS + r];
+      if (hard != decided) begin
+        if (found >= 0) return -1;
+        found = r;
+        for (int k = 0; k < 8; k++) lanes[k] = hard[4*k +: 4] != decided[4*k +: 4];
+      end
+    end
+    return found;
+  endfunction
+
+  // one codeword alone in an idle block: cycles from its first beat accepted
+  // to its last payload beat transferred, and the engine it went to
+  task automatic send_alone(int slot, int index, output longint cycles, output int engine);
+    source_item item;
+    engine = count_in % 8;
+    item = send_codeword(slot, index);
+    wait_drain(8000);
+    cycles = -1;
+    if (accept_cycle_of_item.exists(item.id) && return_last_cycle_of_item.exists(item.id))
+      cycles = return_last_cycle_of_item[item.id] - accept_cycle_of_item[item.id];
+    else
+      fail($sformatf("%s[%0d] was not both accepted and returned", slot_set[slot], index));
+  endtask
+
+  function automatic string_queue test_list(string names);
+    string_queue list;
+    int start;
+    start = 0;
+    for (int i = 0; i <= names.len(); i++)
+      if (i == names.len() || names[i] == ",") begin
+        list.push_back(names.substr(start, i - 1));
+        start = i + 1;
+      end
+    return list;
+  endfunction
+
+  task automatic run_late_stop();
+    longint full_cycles [8];
+    longint full_worst;
+    longint flip_worst;
+    longint cycles;
+    longint gap;
+    longint case2_cycles;
+    longint interval;
+    longint accept_worst;
+    longint return_worst;
+    int over;
+    int engine;
+    int row;
+    int stream_count;
+    int first_id;
+    int last_id;
+    logic [7:0] lanes;
+
+    if (!load_set(0, "late_stop/late", 1'b1)) return;
+    if (!load_set(1, "late_stop/full", 1'b1)) return;
+
+    // the cases are what the run needs
+    if (config_cap(1) != 1 || case_expected_status(1, 0) != 7'h02)
+      fail($sformatf("late_stop/full: cap %0d, status 0x%02h; the run needs a cap of 1 and a codeword that stops there unconverged (0x02)",
+                     config_cap(1), case_expected_status(1, 0)));
+    if (config_cap(0) <= 6)
+      fail($sformatf("late_stop/late: cap %0d; the run needs more than 6, or the cap ends the sixth iteration and hides a late stop", config_cap(0)));
+    if (slot_max_iterations[0] > 6)
+      fail($sformatf("late_stop/late has a codeword of %0d iterations, the run needs 6 or fewer", slot_max_iterations[0]));
+    stream_count = slot_count[0] - LATE_STREAM;
+    if (stream_count < 8) begin
+      fail($sformatf("late_stop/late has %0d codewords, the run needs at least %0d", slot_count[0], LATE_STREAM + 8));
+      return;
+    end
+    for (int n = 0; n < 16; n++) begin
+      row = changed_beat(0, LATE_FLIPS + n, lanes);
+      if (case_expected_status(0, LATE_FLIPS + n) != 7'h03 || row != late_flip_row(n) || lanes != 8'h80)
+        fail($sformatf("late_stop/late[%0d]: status 0x%02h, changed beat %0d, lanes 0x%02h; expected 0x03 and symbol %0d alone changed",
+                       LATE_FLIPS + n, case_expected_status(0, LATE_FLIPS + n), row, lanes, 8*late_flip_row(n) + 7));
+    end
+    if (case_expected_status(0, LATE_CASE2) != 7'h0d)
+      fail($sformatf("late_stop/late[%0d]: status 0x%02h, expected 0x0d", LATE_CASE2, case_expected_status(0, LATE_CASE2)));
+    for (int n = 0; n < 8; n++)
+      if (case_expected_status(0, LATE_CLEAN + n) != 7'h01)
+        fail($sformatf("late_stop/late[%0d]: status 0x%02h, expected 0x01 (converged at load)", LATE_CLEAN + n,
+                       case_expected_status(0, LATE_CLEAN + n)));
+    for (int n = 0; n < stream_count; n++)
+      if (case_expected_status(0, LATE_STREAM + n) != 7'h0d)
+        fail($sformatf("late_stop/late[%0d]: status 0x%02h, expected 0x0d", LATE_STREAM + n, case_expected_status(0, LATE_STREAM + n)));
+
+    // a codeword that runs one full iteration, once on each engine. The
+    // block is disabled first, since a test before may have enabled it
+    disable_block();
+    configure(1);
+    full_worst = -1;
+    for (int e = 0; e < 8; e++) full_cycles[e] = -1;
+    for (int n = 0; n < 8; n++) begin
+      send_alone(1, 0, cycles, engine);
+      full_cycles[engine] = cycles;
+      if (cycles > full_worst) full_worst = cycles;
+      note($sformatf("full iteration (cap 1), engine %0d: %0d cycles from the first beat accepted to the last payload beat",
+                     engine, cycles));
+    end
+
+    // one flip in iteration 1 at rows 0 to 7 and 248 to 255, converged
+    // there, at the cap of 20
+    disable_block();
+    configure(0);
+    flip_worst = -1;
+    for (int n = 0; n < 16; n++) begin
+      send_alone(0, LATE_FLIPS + n, cycles, engine);
+      if (n >= 8 && cycles > flip_worst) flip_worst = cycles;
+      note($sformatf("one flip in iteration 1, row %0d, engine %0d: %0d cycles (full iteration on that engine: %0d)",
+                     late_flip_row(n), engine, cycles, full_cycles[engine]));
+      if (cycles < 0 || full_cycles[engine] < 0 || cycles > full_cycles[engine])
+        fail($sformatf("the codeword whose one flip is in iteration 1, row %0d took %0d cycles, %0d more than one that runs the whole iteration (%0d)",
+                       late_flip_row(n), cycles, cycles - full_cycles[engine], full_cycles[engine]));
+    end
+
+    // last flip in iteration 6 at row 255, then eight codewords converged at
+    // load, back to back; the ninth goes to engine 0 again
+    expect_engine_zero("late_stop/late");
+    first_id = next_item_id;
+    last_id = next_item_id + 8;
+    watch_items(first_id, last_id);
+    void'(send_codeword(0, LATE_CASE2));
+    for (int n = 0; n < 8; n++) void'(send_codeword(0, LATE_CLEAN + n));
+    wait_drain(20000);
+    gap = -1;
+    if (last_beat_cycle_of_item.exists(first_id) && last_beat_cycle_of_item.exists(last_id))
+      gap = last_beat_cycle_of_item[last_id] - last_beat_cycle_of_item[first_id];
+    case2_cycles = -1;
+    if (accept_cycle_of_item.exists(first_id) && return_last_cycle_of_item.exists(first_id))
+      case2_cycles = return_last_cycle_of_item[first_id] - accept_cycle_of_item[first_id];
+    note($sformatf("last flip in iteration 6, row 255, then eight converged at load: the ninth codeword's last beat taken %0d cycles after the first's (limit %0d), sr_ready low for %0d cycles in between%s",
+                   gap, 8 * BEATS, watch_ready_low, watch_ready_low > 0 ? $sformatf(" (first at cycle %0d)", watch_first_low) : ""));
+    note($sformatf("the six-iteration codeword alone on engine 0: %0d cycles from the first beat accepted to the last payload beat (full iteration plus five: %0d)",
+                   case2_cycles, full_cycles[0] + 5 * ITERATION_CYCLES));
+    if (watch_valid_low > 0) fail($sformatf("bench fault: sr_valid low for %0d cycles inside the nine codewords", watch_valid_low));
+    if (gap < 0 || gap > 8 * BEATS)
+      fail($sformatf("the ninth codeword's last beat was taken %0d cycles after the first codeword's last beat, the limit is %0d", gap, 8 * BEATS));
+    if (watch_ready_low > 0)
+      fail($sformatf("sr_ready low for %0d cycles between the first beat of the six-iteration codeword and the last beat of the ninth codeword", watch_ready_low));
+    if (case2_cycles < 0 || full_cycles[0] < 0 || case2_cycles > full_cycles[0] + 5 * ITERATION_CYCLES)
+      fail($sformatf("the codeword whose last flip is in iteration 6, row 255 took %0d cycles, more than the full iteration and five more (%0d)",
+                     case2_cycles, full_cycles[0] + 5 * ITERATION_CYCLES));
+
+    // a stream in which every codeword's last flip is in iteration 6, rows 251 to 255
+    accept_first_cycles.delete();
+    return_first_cycles.delete();
+    first_id = next_item_id;
+    last_id = next_item_id + LATE_STREAM_SENDS - 1;
+    watch_items(first_id, last_id);
+    for (int n = 0; n < LATE_STREAM_SENDS; n++) void'(send_codeword(0, LATE_STREAM + n % stream_count));
+    wait_drain(LATE_STREAM_SENDS * 300 + 8000);
+    accept_worst = -1;
+    over = 0;
+    for (int i = 1; i < accept_first_cycles.size(); i++) begin
+      interval = accept_first_cycles[i] - accept_first_cycles[i - 1];
+      if (interval > accept_worst) accept_worst = interval;
+      if (interval > BEATS) over++;
+    end
+    return_worst = -1;
+    for (int i = 1; i < return_first_cycles.size(); i++) begin
+      interval = return_first_cycles[i] - return_first_cycles[i - 1];
+      if (interval > return_worst) return_worst = interval;
+    end
+    note($sformatf("stream of %0d codewords, each with its last flip in iteration 6, rows 251 to 255: accepted first beats %0d cycles apart at most (%0d of %0d intervals over %0d), %0.2f on average; sr_ready low for %0d cycles%s; returned first beats %0d cycles apart at most",
+                   LATE_STREAM_SENDS, accept_worst, over, accept_first_cycles.size() - 1, BEATS,
+                   mean_interval(accept_first_cycles, 0), watch_ready_low,
+                   watch_ready_low > 0 ? $sformatf(" (first at cycle %0d)", watch_first_low) : "", return_worst));
+    if (accept_first_cycles.size() != LATE_STREAM_SENDS)
+      fail($sformatf("%0d first beats of the stream accepted, expected %0d", accept_first_cycles.size(), LATE_STREAM_SENDS));
+    if (watch_valid_low > 0) fail($sformatf("bench fault: sr_valid low for %0d cycles inside the stream", watch_valid_low));
+    if (over > 0)
+      fail($sformatf("%0d codewords of the stream were accepted more than %0d cycles after the one before, the worst %0d", over, BEATS, accept_worst));
+    if (watch_ready_low > 0)
+      fail($sformatf("sr_ready low for %0d cycles inside the stream of codewords with six iterations", watch_ready_low));
+
+    note($sformatf("late_stop figures (cycles): full iteration %0d, single flips at rows 248 to 255 worst %0d, ninth codeword's last beat %0d after the first's, six-iteration codeword %0d, stream interval worst %0d",
+                   full_worst, flip_worst, gap, case2_cycles, accept_worst));
+    check_counters(1);
+  endtask
+
   // watchdog
   longint watchdog_cycles = 400000;
 
@@ -1672,21 +1917,27 @@ module ldpc_decoder_tb;
     run_clocks();
     initial_reset();
 
-    case (test_name)
-      "workload": run_workload();
-      "mean_six": run_mean_six();
-      "stalls": run_stalls();
-      "resets": run_resets();
-      "cap": run_cap();
-      "framing": run_framing();
-      "reconfig": run_reconfig();
-      "apb_errors": run_apb_errors();
-      "forward": run_forward();
-      "list_zero": run_list_zero();
-      "gap": run_gap();
-      "order": if (load_set(0, "order", 1'b1)) run_simple(1);
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    // a comma-separated list runs its tests one after the other, because the
+    // sign-off tool takes at most twelve runs
+    tests = test_list(test_name);
+    foreach (tests[i]) begin
+      case (tests[i])
+        "workload": run_workload();
+        "mean_six": run_mean_six();
+        "stalls": run_stalls();
+        "resets": run_resets();
+        "cap": run_cap();
+        "framing": run_framing();
+        "reconfig": run_reconfig();
+        "apb_errors": run_apb_errors();
+        "forward": run_forward();
+        "list_zero": run_list_zero();
+        "gap": run_gap();
+        "order": if (load_set(0, "order", 1'b1)) run_simple(1);
+        "late_stop": run_late_stop();
+        default: fail($sformatf("unknown test %s", tests[i]));
+      endcase
+    end
 
     wait_drain(20000);
     foreach (pending[i])
