@@ -1,8 +1,9 @@
 Design review
 =============
 
-The plan was reviewed before design work started, and again after it was
-revised for the engine turnaround, the table loader and the resets. The
+The plan was reviewed before design work started, again after it was
+revised for the engine turnaround, the table loader and the resets, and again
+for the speculative unload. The
 findings came from reading the plan, and the test or run that covers each one
 is listed beside it. Bench runs are named as in the testbench. The other checks
 are the project's own scripts and the sign-off command.
@@ -188,3 +189,63 @@ Revised plan
      - Low
      - The contract allows six beats ahead and one wait inside a codeword.
      - workload, mean_six, order (the bench checks the bound)
+
+Speculative unload
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 8 30 18
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covering test or run
+   * - U1. Keep decision for a flip in row 255
+     - With the flag set at edge 5 of row 255, a beat of row 0 that left the
+       engine three edges after stage M would be registered at the output
+       before the keep or squash decision.
+     - High
+     - The plan gives absolute edges: a beat is registered at ``out_valid``
+       five edges after its read is launched, and the decision is taken in the
+       cycle in which row 4 is in stage A, one edge before row 0's beat
+       leaves.
+     - late_stop (flips in rows 248 to 255)
+   * - U2. Status of the last beat
+     - Read at the last beat, the engine's live state would already belong to
+       the next codeword or to a new cap, since the next first row arrives
+       in the cycle after unload read 255.
+     - Medium
+     - The status is taken when unload read 255 is issued and held until the
+       last beat leaves.
+     - workload, reconfig, late_stop
+   * - U3. Collector buffer depth
+     - The delay line adds three cycles to the credit round trip, and the plan
+       still gave 14 entries as the least.
+     - Medium
+     - A sweep of the depth gives 17 entries as the least (16 gives 256.10
+       cycles a codeword), and the 18 entries stay, with one of margin. More
+       margin would cover only later changes of engine latency, which need the
+       sweep again.
+     - workload
+   * - U4. Four lanes
+     - At LANES = 4 the rows after an iteration read two banks at a time and
+       cannot serve as unload reads.
+     - Low
+     - Speculation is defined for LANES = 8, the only lane count built.
+     - none (LANES = 4 is not built)
+   * - U5. Credits at the end of an iteration
+     - A codeword behind a slower one has no credits when its last iteration
+       ends, so its busy time exceeds 256 x (N + 2) while it waits.
+     - Low
+     - The bound is stated for an engine that holds credits for its first five
+       unload reads, and an unload without them waits as any unload does.
+     - late_stop (full-rate streams)
+   * - U6. Latency
+     - Every payload beat comes three cycles later, and the plan gave no
+       latency figure.
+     - Low
+     - The Interface gives the first-beat latency, 273 + 256 x N cycles in an
+       idle block.
+     - workload (return latency)

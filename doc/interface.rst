@@ -163,23 +163,22 @@ comes first.
        new codeword.
    * - no ``sr_last`` on beat 256
      - The codeword is returned undecoded with the framing bit set. Later beats
-       are accepted and dropped up to and including the next beat with
-       ``sr_last``. The beat after that starts a new codeword.
+       are accepted and dropped, whatever ENABLE, the APB reset and the table
+       state, up to and including the next beat with ``sr_last``. The beat
+       after that starts a new codeword.
 
 An undecoded codeword returns the hard decision of every symbol (candidate 0,
 symbol 0 for a zero-filled row) with status converged 0 and iteration count 0.
 
 ``sr_ready`` is low while the core is in reset, while the code table is not
-loaded into the engines, while CTRL.ENABLE (as seen in the core) is clear or
-the APB domain is in reset, and while the engine that takes the next codeword
-is still busy. ENABLE, the APB reset and the table state are checked at
-codeword boundaries only, so a clear of CTRL.ENABLE or an APB reset takes effect
-at the next boundary. The first beats of a codeword enter the input pipeline
-(at most six beats) while its engine is still busy, so that the engine's first
-row follows its last unload read without a gap. ``sr_ready`` is then low until
-the engine takes rows, and high at one beat a cycle to the end of the codeword
-after that. While missing rows are being filled, ``sr_ready`` is low. There is
-no combinational path from ``sr_valid`` to ``sr_ready``.
+loaded into the engines, and while CTRL.ENABLE (as seen in the core) is clear
+or the APB domain is in reset. ENABLE, the APB reset and the table state are
+checked at codeword boundaries only, so a clear of CTRL.ENABLE or an APB reset
+takes effect at the next boundary. Up to six beats of a codeword are taken
+whether or not its engine is busy, however long it stays busy. ``sr_ready`` is
+then low until the engine takes rows, and high at one beat a cycle to the end
+of the codeword after that. While missing rows are being filled, ``sr_ready``
+is low. There is no combinational path from ``sr_valid`` to ``sr_ready``.
 
 Payload stream
 --------------
@@ -212,8 +211,10 @@ when the codeword converged, 0 when it converged at load (no flip), and the
 cap when it did not converge. A receiver discards an unfinished codeword when
 it sees a beat with bit 7 set, which happens only after a core reset.
 
-``pl_data``, ``pl_last`` and ``pl_status`` hold their value while ``pl_valid``
-is high and ``pl_ready`` is low. ``pl_valid`` is low while the core is in reset.
+``pl_valid`` stays high until its beat is taken, and from the first beat of a
+codeword to its last (a core reset aside). ``pl_data``, ``pl_last`` and
+``pl_status`` hold their value while ``pl_valid`` is high and ``pl_ready`` is
+low. ``pl_valid`` is low while the core is in reset.
 There is no combinational path from ``pl_ready`` to ``pl_valid``, and
 ``pl_valid`` never waits for ``pl_ready``: a beat is offered whether or not the
 receiver is ready.
@@ -221,18 +222,22 @@ receiver is ready.
 Throughput
 ----------
 
-An engine is busy for at most 256 x (N + 2) cycles for a codeword of N
-iterations, 256 cycles for each of load, N iterations and unload, with no idle
-cycle between them or between codewords. A codeword that converges is busy for
-less, because its unload starts within the iteration in which it converged. With ``sr_valid`` and ``pl_ready`` held high, the
-block accepts one codeword every 256 cycles as long as every codeword needs
-six iterations or fewer. A codeword that needs more holds up those behind it,
-because return is in arrival order. 
+An engine spends 256 cycles on each of load, N iterations and unload, with no
+idle cycle between them or between codewords, and a codeword that converges
+keeps it no longer (Engine partition ports). With ``sr_valid`` and ``pl_ready``
+held high, the block therefore accepts one codeword every 256 cycles as long as
+every codeword needs six iterations or fewer. A codeword that needs more holds
+up those behind it, because return is in arrival order. In an idle block with
+``pl_ready`` high, the first payload beat of a codeword that runs N full
+iterations comes 273 + 256 x N cycles after its first beat is accepted, and
+that of a codeword returned undecoded 273 cycles after.
+
 APB registers
 -------------
 
 APB3 with zero wait states for the APB-side registers and wait states for the
-core registers. Addresses are byte addresses, and every register is 32 bits
+core registers. A write takes effect at the ``apb_clk`` edge that ends its
+setup phase. Addresses are byte addresses, and every register is 32 bits
 wide at a multiple of 4. Reserved bits read as zero and are ignored on write.
 
 .. list-table::
@@ -278,21 +283,21 @@ wide at a multiple of 4. Reserved bits read as zero and are ignored on write.
      - CW_FAILED
      - RO, core
      - 0
-     - Codewords returned with converged 0 (framing errors included)
+     - Codewords with converged 0 (framing errors included)
    * - 0x01C
      - FRAMING_ERRORS
      - RO, core
      - 0
-     - Codewords returned with the framing bit set
+     - Codewords with the framing bit set
    * - 0x020
      - ITERATIONS
      - RO, core
      - 0
-     - Sum of the iteration counts of returned codewords
+     - Sum of the iteration counts
    * - 0x024
      - CORE_STATUS
      - RO, core
-     - 0
+     - 0x2
      - bit 0 TABLE_LOADED, bit 1 ENGINES_IDLE, bits 15:8 engine busy flags
    * - 0x100 + 8b
      - SHIFT[b], b = 0 to 31
@@ -309,9 +314,11 @@ CTRL, THRESHOLD, CAP, SHIFT and COEF are the configuration and live in the APB
 domain. STATUS is made of APB-side flags (LOADER_BUSY, CORE_IDLE and
 CORE_IN_RESET pass through two-stage synchronizers). CORE_IDLE is set while
 no codeword is held anywhere in the core (input path, engines and return
-buffers), so it reads 1 after reset. The core registers
-(0x010 to 0x024) live in the core domain, are cleared by a core reset, and are
-read over a four-phase request and acknowledge. The 32-bit counters wrap.
+buffers), so it reads 1 after reset. The core registers (0x010 to 0x024) live
+in the core domain, return to their reset values on a core reset, and are read
+over a four-phase request and acknowledge. CW_FAILED, FRAMING_ERRORS and
+ITERATIONS count a codeword when its last beat is transferred, as CW_OUT does.
+The 32-bit counters wrap.
 
 Entry b of the code table is complete when both SHIFT[b] and COEF[b] have been
 written (and accepted) since the last APB reset. TABLE_COMPLETE is set when all
@@ -367,7 +374,8 @@ Code table loading
 
 The table loader copies the 32 entries, T and the cap into every engine. It
 starts when ENABLE is set (as seen in the core), the APB domain is not in reset,
-the table is not loaded, and every engine is idle. It writes one entry a cycle,
+the table is not loaded, every engine is idle and no beat is held in the framer
+or the list generator. It writes one entry a cycle,
 then waits 16 cycles. The table is marked loaded (CORE_STATUS.TABLE_LOADED)
 only if ENABLE stayed set and the APB domain stayed out of reset during the
 whole copy and wait. Otherwise the copy is dropped and starts again when the
@@ -377,8 +385,8 @@ core) is clear, when the APB domain is in reset, and by a core reset.
 Changing the configuration: clear ENABLE, wait until LOADER_BUSY is clear,
 write the table, T and cap, and set ENABLE. Codewords already accepted finish
 with the table, T and cap that their engines were loaded with. The loader starts
-only once every engine is idle, and no codeword is accepted until it has
-finished.
+only once every engine is idle and the input path is empty, and no codeword is
+accepted until it has finished.
 
 Resets
 ------
@@ -390,9 +398,10 @@ enters and leaves reset on the same edge. Each domain's reset state is also
 carried into the other domain as a "peer in reset" flag through a two-stage
 synchronizer. The flag is taken from the reset synchronizer's output, which
 falls as soon as the reset pin is asserted, so the other domain sees the flag
-before any register of the resetting domain is cleared. The engines' reset passes two more
-registers (the column tap and the engine's input register), so engines enter
-and leave reset two cycles after the rest of the core.
+before any register of the resetting domain is cleared. The engines' reset
+passes two more registers, the bus tap register that all eight engines share
+and the engine's input register, so engines enter and leave reset two cycles
+after the rest of the core.
 
 .. list-table::
    :header-rows: 1
@@ -401,8 +410,8 @@ and leave reset two cycles after the rest of the core.
      - Outcome
    * - ``rst_n`` alone
      - Every codeword in flight is dropped. ``sr_ready`` and ``pl_valid`` are
-       low while the core is in reset. The core registers and the table-loaded
-       flag are cleared. The APB configuration is kept, and the loader copies it
+       low while the core is in reset. The core registers return to their reset
+       values and the table-loaded flag is cleared. The APB configuration is kept, and the loader copies it
        again after the reset if ENABLE is set. A partly returned codeword is
        cut off without ``pl_last``, and the next returned codeword starts with
        ``pl_status[7]`` set.
@@ -520,19 +529,22 @@ the lane's 32 bits, with the symbol in the low nibble and the cost in the high
 nibble. Entry 0 is the hard decision with cost 0.
 
 An engine issues an unload read only against a credit, so once the remaining
-reads are covered by credits they cannot stall. ``busy`` falls when at most
+reads are covered by credits they cannot stall. ``out_credit`` is registered at
+the input and counted one edge later, a read can be launched against a counted
+credit, and the beat of that read is registered at ``out_valid`` five edges
+after its launch. ``busy`` falls when at most
 five unload reads remain and all of them are covered by credits. With credits
 in hand it falls exactly five reads before the end, so that the next codeword's
 first row is written in the cycle after the last unload read. ``busy`` rises one
 edge after the first ``bus_load`` of a codeword is held in the input register.
 Rows of a codeword may come with gaps between them, and ``bus_last`` must come
-with the 256th row. A codeword that converges is seen as converged three
-cycles after the flip that zeroed its syndromes, so its busy time can exceed
-256 x (N + 2) by up to three cycles when N counts only whole iterations. The dispatch latency from ``busy`` falling at the
-engine's output register to the first ``bus_load`` at the engine's input
-register is five edges: return register at the column, return register at the
-centre, dispatcher decision and bus register at the centre, bus register at the
-column, and the engine's input register. The top level gives credits to the
+with the 256th row. An engine is busy for at most 256 x (N + 2) cycles for a
+codeword of count N, whatever the row of its last flip, as long as it holds
+credits for its first unload reads when its last iteration ends. The dispatch
+latency from ``busy`` falling at the engine's output register to the first
+``bus_load`` at the engine's input register is five edges: return register at
+the column, return register at the centre, dispatcher decision and bus register
+at the centre, the bus tap register, and the engine's input register. The top level gives credits to the
 engines in dispatch order, one engine at a time and 256 for each codeword,
 against free space in the collector's buffer, and gives the next engine its
 credits ahead of its unload.

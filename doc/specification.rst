@@ -135,11 +135,11 @@ Dispatcher
 ~~~~~~~~~~
 
 The dispatcher gives codeword n after a core reset to engine n mod 8. It
-accepts the first beat of a codeword only when the next engine in that order is
-idle and the table is loaded (the full list of conditions is in Interface,
-Soft-read stream). Engines become idle in dispatch order, because return is in
-order. Whenever any engine is idle, the next one in round-robin order is
-therefore idle too, and round-robin dispatch loses no engine time.
+hands the first row of a codeword to the next engine in that order only when
+that engine is idle. The conditions on which the port takes beats are given in
+Interface, Soft-read stream. Engines become idle in dispatch order, because
+return is in order. Whenever any engine is idle, the next one in round-robin
+order is therefore idle too, and round-robin dispatch loses no engine time.
 
 A codeword ends at its 256th beat or at the beat with ``sr_last``, whichever
 comes first. The framer at the input port counts beats, fills missing rows with all-zero soft
@@ -148,7 +148,7 @@ mismatched codeword with ``bus_framing``. The engine returns such a codeword
 undecoded at once. The next beat always starts a new codeword, so the block
 realigns with the upstream after any framing error or mid-codeword core reset.
 
-Each bus row is registered at the spine centre, at the column tap and at the
+Each bus row is registered at the spine centre, at the bus tap and at the
 engine input. ``bus_load`` selects one engine.
 
 Collector
@@ -169,8 +169,8 @@ in flight together. The south (even) and north (odd) engines therefore return
 on separate registered AND-OR paths into two buffers of 18 entries, and the
 collector reads them in dispatch order. Consecutive codewords always come from
 one even and one odd engine, so no path ever carries two streams at once. A
-buffer of 14 entries is the least that keeps the interval at 256 cycles (13
-gives 257), and 18 leaves four entries of margin.
+buffer of 17 entries is the least that keeps the interval at 256 cycles (16
+gives 256.1 in the workload test), and 18 leaves one entry of margin.
 
 Register block and table loader
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -186,7 +186,8 @@ with T and the cap captured on every write. It then waits 16 cycles and marks
 the table loaded only if ENABLE stayed set and the APB domain stayed out of
 reset for the whole copy and wait (see Resets for why this suffices). The start
 conditions and the abort rule are given in Interface, Code table loading.
-The loader starts only when every engine is idle, so a codeword always
+The loader starts only when every engine is idle and the input path is empty,
+so a codeword always
 finishes with the table, T and cap that its engine was loaded with.
 
 Engine
@@ -280,11 +281,34 @@ later row of the same word reads only its own bits, and a symbol is read again
 only one iteration after its own flip, so a read during a write of the same
 word returns old data without effect.
 
-Convergence is a registered OR of the 1,024 syndrome bits. Rows still in the
-pipeline when it is seen commit nothing, and unload starts with row 0. No flip
-can qualify once every syndrome is zero (its gain is at most -13), so the early
-stop does not change the result. An engine is therefore busy for at most
-256 x (N + 2) cycles at LANES = 8 for a codeword of N iterations.
+Convergence is a registered OR of the 1,024 syndrome bits, set at edge 5 of the
+row whose flip cleared them. Rows still in the pipeline when it is set commit
+nothing. No flip can qualify once every syndrome is zero (its gain is at most
+-13), so the early stop does not change the result.
+
+The end of the load and the end of each iteration below the cap are followed by
+a speculative unload, because a last flip in rows 251 to 255 sets the flag only
+after rows 0 to 4 of the next iteration have been launched. Those five rows are
+read for the iteration as usual, and each read is also an unload read if every
+row before it was one and the engine holds a credit for it. Their beats wait in
+the output delay line, which puts every unload beat on ``out_valid`` five edges
+after its read is launched. In the cycle in which row 4 is in stage A, the flag
+shows every flip up to row 255 of the ending iteration (or the last load row).
+If it is set, the beats are kept and the unload goes on with the first row that
+was not read as an unload row. If not, the beats are squashed, the engine's
+credit count takes their credits back, and the iteration goes on. A flip of row
+0 or later sets the flag after that cycle, and the unload then starts with row
+0. At the cap the unload starts after row 255 without speculation, and a
+codeword marked with ``bus_framing`` is unloaded at once. Speculation is
+defined for LANES = 8, the only lane count that is built.
+
+A codeword that converges therefore never holds its engine longer than one that
+runs the same number of full iterations, as long as the engine holds credits
+for its first five unload reads when the iteration ends. An engine is then busy
+for at most 256 x (N + 2) cycles for a codeword of count N, whatever the row of
+its last flip. Without those credits its unload waits for them, as any unload
+does. The status (converged, count and framing bit) is taken when unload read
+255 is issued and held until the last beat leaves.
 
 Unload and early idle
 ~~~~~~~~~~~~~~~~~~~~~
@@ -435,9 +459,9 @@ Each is asserted asynchronously into a two-stage synchronizer, whose flops are
 the only ones in the design with an asynchronous reset. Two plain registers
 follow each synchronizer, and the second drives every synchronous reset of its
 domain. Every register of a domain therefore enters and leaves reset on the
-same edge. The engines' reset passes two more registers (the column tap and
-the engine's input register), so the engines follow the rest of the core by
-two cycles.
+same edge. The engines' reset passes two more registers, one bus tap register
+for all eight engines and the input register of each engine, so the engines
+follow the rest of the core by two cycles.
 
 Each domain's reset state is carried into the other domain as a peer-in-reset
 flag (CORE_IN_RESET in the APB domain). The flag is taken from the
@@ -456,7 +480,7 @@ least four ``apb_clk`` edges, so CORE_IN_RESET is set for at least two
 ``apb_clk`` cycles even when the first and last samples are lost to
 metastability, and a core register read waiting for its acknowledge ends with
 pslverr. In the ``clk`` domain 40 ns is 36 cycles, against the six edges of the
-deepest reset path (synchronizer, two plain registers, column tap and engine
+deepest reset path (synchronizer, two plain registers, bus tap and engine
 input register). An APB reset clears the read request, and the core drops the
 acknowledge within a few ``clk`` cycles, long before the APB domain leaves
 reset and can issue the next request.
@@ -654,11 +678,16 @@ channels hold no cells.
 Spine
 ~~~~~
 
-The broadcast bus runs along the spine from a register at its centre to one tap
-register for each column, and each tap feeds the two engines of its column. The
-collector mirrors it with two AND-OR returns (south and north engines),
-registered at each column and at the centre. The list generator, dispatcher and collector sit at the centre of
-the spine, and the register block sits near the south pins.
+The broadcast bus runs along the spine from a register at its centre to the
+bus tap, which feeds all eight engines. The RTL has a tap for each column, but
+the four differ only in their ``bus_load`` and ``out_credit`` bits, and
+synthesis merges the rest into one register set. That set drives the row,
+``bus_last``, ``bus_framing``, the ``cfg_*`` port and the reset of every
+engine. Only the load and credit registers remain for each column, two of
+each. The engines return on two AND-OR paths (south and north engines),
+registered at each column and at the centre. The list generator, dispatcher
+and collector sit at the centre of the spine, and the register block sits
+near the south pins.
 
 Pins
 ~~~~

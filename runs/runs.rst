@@ -491,13 +491,13 @@ the last column give the cause and the reports.
      - ldpc_decoder_route
    * - engine and decoder ``base``, ``make signoff``
      - 3f92f36, clean clone, empty HOME, 8 and 12 threads
-     - engine: every stage (82 min), final netlist, DEF and the four views byte for byte those of engine 11; top: ``top-synth`` to ``top-eco`` ended, ``top-eco-route`` running at the landing
+     - engine: every stage (82 min), final netlist, DEF and the four views byte for byte those of engine 11; top: ``top-synth`` to ``top-eco`` ended, then stopped in ``top-eco-route``'s first repair pass before the landing
      - n/a
      - n/a
      - n/a
      - n/a
      - ``top-route``: the same violation counts by iteration as the clean run of a46ce5e, 0 at the end
-     - not ended at the landing; it goes on at ``top-eco-route`` from its stamps
+     - not ended; its build was not kept for a later session
      - ldpc_decoder_route
 
 Figures of engines 6 to 9 and decoders 5 to 8 are with extracted parasitics and

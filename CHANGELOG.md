@@ -2,6 +2,25 @@
 
 ## Unreleased
 
+- Engine (e1dc024): the five reads after the last load row and after row 255
+  of each iteration below the cap also serve as unload reads, and are kept
+  when convergence is seen in time. A codeword whose last flip falls in rows
+  251 to 255 no longer holds its engine one to five cycles longer than one
+  that runs the iteration in full. Every payload beat comes three cycles
+  later (first beat 273 + 256 x N cycles after the first accepted beat in an
+  idle block), and the collector's 18-entry buffers keep one entry of margin
+  over the least, 17.
+- The flow reads each SDC after the parasitics (90794ab), so that the port
+  budgets' reference register follows the annotated clock arrivals in the
+  threshold ECO, the stage reports, the views and the tree and global-route
+  hooks.
+- The top's crossings configuration lists T and the cap as qualified data
+  into the loader's registers (ba73c4a).
+- Specification and Interface: beats taken ahead of a busy engine, the
+  CORE_STATUS reset value (0x2), when a write takes effect, `pl_valid` until
+  its beat is taken, the dropped tail after beat 256, when the result
+  counters count, the loader's start condition and the one merged bus tap
+  register set.
 - `make signoff` goes on where it was stopped (a46ce5e): `engine-all` and
   `top-all` run their stages through `flow/scripts/run_stages.sh`, which
   stamps each stage with a key of the committed inputs' content and of the
