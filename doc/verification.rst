@@ -619,10 +619,47 @@ needs a configuration write exactly 3 edges after ``busy`` falls, where the
 interface gives no minimum for that delay and the bench writes at 5 edges,
 as the dispatcher does.
 
-The bench does not catch ``busy`` falling one edge late, and its upper bound
-on busy time (256 x (N + 2) + 3 cycles) was never seen to fail. The lost reset
-of ``unload_m`` is caught only by the one-cycle reset, since the interface
-gives ``rst_n`` no minimum length.
+For every codeword whose rows come without gaps at the dispatch latency and
+whose credits are given ahead, the bench checks that ``busy`` is high for at
+most 256 x (N + 2) - 6 cycles, where N is the iteration count of the expected
+status. The engine's 256 x (N + 2) cycles run from one first row to the next,
+and six of them fall outside ``busy``: the five dispatch edges and the edge
+between the first row and the rise of ``busy``. Each check is printed as an
+INFO line. Both decode runs check the codewords below, and the resets run
+checks six codewords of set ``cap``, all at 1,274 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Codeword
+     - N
+     - ``busy`` high (cycles)
+     - Bound (cycles)
+   * - ``cap`` 0 to 7, 2 again, stopped at the cap
+     - 3
+     - 1,274
+     - 1,274
+   * - ``cap`` 1 with ``bus_framing``
+     - 0
+     - 506
+     - 506
+   * - ``reconfig_b`` 0, last flip at row 121
+     - 4
+     - 1,401
+     - 1,530
+   * - ``reconfig_b`` 1, stopped at the cap
+     - 9
+     - 2,810
+     - 2,810
+
+With the bound lowered by one cycle, all three runs fail at every codeword
+that meets it exactly. With ``busy`` made to fall one read late in the RTL
+(at unload read 252 instead of 251), the same codewords exceed the bound by
+one cycle and all three runs fail. No codeword of the two sets has its last
+flip in rows 251 to 255, so the bench does not reach the speculative unload,
+and the engine RTL from before speculation also passes the check. The lost
+reset of ``unload_m`` is caught only by the one-cycle reset, since the
+interface gives ``rst_n`` no minimum length.
 
 Four-state reset check
 ----------------------

@@ -550,7 +550,9 @@ module ldpc_engine_tb;
       end else if (owner.ahead && ROWS - beat < DISPATCH_EDGES) begin
         fail($sformatf("busy fell with credits in hand but only %0d beats of %s to come", ROWS - beat, describe(owner)));
       end else if (owner.timed) begin
-        limit = ROWS * (iteration_bound(owner) + 2) + 3;
+        // first row to next first row, less the dispatch latency and the edge before busy rises
+        limit = ROWS * (iteration_bound(owner) + 2) - (DISPATCH_EDGES + 1);
+        note($sformatf("busy high for %0d cycles for %s, at most %0d", cycle - owner_rise, describe(owner), limit));
         if (cycle - owner_rise > limit)
           fail($sformatf("busy high for %0d cycles for %s, at most %0d", cycle - owner_rise, describe(owner), limit));
       end
