@@ -498,7 +498,7 @@ chains are exempt.
    * - ``out_data``
      - out
      - 32
-     - Eight decided symbols
+     - Eight decided symbols, held until the next beat
    * - ``out_first``
      - out
      - 1
