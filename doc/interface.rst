@@ -498,7 +498,8 @@ chains are exempt.
    * - ``out_data``
      - out
      - 32
-     - Eight decided symbols, held until the next beat
+     - Eight decided symbols, valid with ``out_valid``, held from the last
+       beat of a codeword until the next codeword's last row
    * - ``out_first``
      - out
      - 1

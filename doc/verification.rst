@@ -299,7 +299,10 @@ Runs
        flip once, in iteration 1 at row r (0 to 7 and 248 to 255). Then a
        codeword whose last flip is in iteration 6, row 255, followed by eight
        converged at load, the ninth to engine 0 again. Then 24 codewords whose
-       last flip is in iteration 6, rows 251 to 255.
+       last flip is in iteration 6, rows 251 to 255. Then the eight codewords
+       converged at load, each alone, and the same eight again alone with a
+       257th beat, which are returned undecoded. Both sends of a codeword go
+       to the same engine.
      - Each single-flip codeword takes no longer, from its first beat
        accepted to its last payload beat, than the cap-1 codeword on the same
        engine. The six-iteration codeword takes at most that plus 5 x 256.
@@ -307,8 +310,11 @@ Runs
        the last beat of the ninth, which is taken at most 2,048 cycles after
        the first's last beat. ``sr_ready`` never low inside the 24-codeword
        stream, and every interval between its accepted first beats 256 cycles
-       or fewer. The figures are printed as INFO lines.
-     - Busy time of 256 x (N + 2) whatever the row of the last flip (O1)
+       or fewer. Each codeword converged at load reaches its first payload
+       beat, counted from its first beat accepted, no later than the same
+       rows returned undecoded. The figures are printed as INFO lines.
+     - Busy time of 256 x (N + 2) whatever the row of the last flip (O1),
+       speculative unload after the last load row
 
 Iteration time
 ~~~~~~~~~~~~~~
@@ -545,11 +551,51 @@ check (``signoff run signoff/ldpc_decoder.toml --only lock,design,bench,coverage
 Remaining survivors
 ~~~~~~~~~~~~~~~~~~~
 
-Both are in the engine's control draw. The after run of
-``signoff/ldpc_engine.toml`` lists them as survived, with every run of both
-benches passing. Each was also switched on alone in ``u_engine_0`` in the
-plusarg-selected copy of the RTL, and passed all twelve runs of the block
-bench from zero and from all-ones start states (24 runs each).
+The engine's draw of the RTL with the speculative unload left three
+survivors in control logic, with every run of both benches passing:
+``load_last_q`` stuck at 1 in the load of ``framing_flag``, the condition of
+the ``out_data`` load stuck at 1, and the value of ``speculate`` after the
+last load row stuck at 0. Two checks answer the last two:
+
+* The engine bench holds ``out_data`` to its value while ``out_valid`` is low
+  and no codeword in the engine has had its last row (Engine testbench). The
+  resets run fails with the ``out_data`` load on in every cycle.
+* The late-stop run sends each codeword converged at load alone, and then the
+  same rows as an undecoded codeword, to each engine. Without the speculative
+  reads after the last load row, the unload of the converged codeword starts
+  two cycles late, so its first payload beat comes 275 cycles after its first
+  beat was accepted instead of 273, and the run fails on every engine.
+
+Each check was seen to fail with its mutant written into a copy of the RTL
+and to pass without it. The mutant check was then run again
+(``signoff run signoff/ldpc_engine.toml --only
+lock,design,bench,mutants,coverage -j 3``), with the same draw. Before is
+the draw on the benches without the two checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ldpc_engine`` draw
+     - Bar
+     - Before
+     - After
+   * - All modules
+     - 26 of 30
+     - 28 of 30 (1 equivalent)
+     - 28 of 30 (1 equivalent)
+   * - Control logic
+     - 14 of 20
+     - 17 of 20
+     - 19 of 20
+   * - Control logic, block bench alone (binds at a release)
+     - 14 of 20
+     - 14 of 20
+     - 15 of 20
+
+Coverage stays at 100 % of the engine's lines (283 of 283) and branches (114
+of 114). The table gives the reason for the one survivor left, and for the
+unload test of ``status_hold``, a survivor of the draw before the speculative
+unload that is not drawn from the present RTL.
 
 .. list-table::
    :header-rows: 1
@@ -607,17 +653,24 @@ it counts for the mutants and coverage but not at a release.
        ``out_status`` low in reset, no ``busy`` or ``out_valid`` after it
        without a first row.
 
-The three runs pass on the RTL from zero, all-ones and random start states,
-with the macro models' check in place. With both benches, the engine's
-control draw is 18 of 20. The lost resets of ``load_q`` and ``unload_m`` and
-``cfg_write_q`` stuck at 1 are caught by the resets run, and the bank 0
-enable and ``read_q`` stuck at 1 by the macro models in the block bench. The
-two survivors are those of Mutants, Remaining survivors. The engine bench
-shows neither: ``load_last_q`` needs rows sent against the dispatch rule (a
-first row within 5 edges of the end of unload), and the ``status_hold`` test
-needs a configuration write exactly 3 edges after ``busy`` falls, where the
-interface gives no minimum for that delay and the bench writes at 5 edges,
-as the dispatcher does.
+In all three runs ``out_data`` must keep its value in every cycle in which
+``out_valid`` is low (Interface, Engine partition ports) while no codeword in
+the engine has had its last row. The one-cycle reset in the middle of an
+unload leaves a beat in the output delay line, and an ``out_data`` register
+that loads in every cycle takes that beat after the release. The resets run
+then fails at edge 2,697. The rule is not judged while a codeword iterates,
+because the RTL loads ``out_data`` with ``out_valid`` low at every squashed
+speculative unload (Limits).
+
+The three runs pass on the RTL from zero and all-ones start states, with the
+macro models' check in place. With both benches, the engine's control draw
+is 19 of 20. The lost resets of ``load_q`` and ``unload_m``, ``cfg_write_q``
+stuck at 1 and the ``out_data`` load stuck on are caught by the resets run,
+and the bank 0 enable stuck at 1 and ``read_q`` inverted in the enable of
+bank 2 by the block bench. The one survivor is that of Mutants, Remaining
+survivors. The engine bench does not show it, because ``load_last_q`` needs
+rows sent against the dispatch rule (a first row within 5 edges of the end of
+unload).
 
 For every codeword whose rows come without gaps at the dispatch latency and
 whose credits are given ahead, the bench checks that ``busy`` is high for at
@@ -858,3 +911,10 @@ Limits
   but not its arithmetic.
 * Random start states are applied only by the gate-level runs of the sign-off
   tool. The RTL runs start from Verilator's initial values.
+* The engine loads ``out_data`` with the first beat of every squashed
+  speculative unload while ``out_valid`` stays low, so the Interface holds
+  ``out_data`` only from the last beat of a codeword until the next
+  codeword's last row, and the engine bench judges it in that window. Judged
+  in every cycle instead, the rule fails all three engine runs, the first at
+  edge 359 of ``+test=decode +seed=1``. The block ports do not show the
+  load, since the return tap masks ``out_data`` with ``out_valid``.

@@ -1706,6 +1706,20 @@ module ldpc_decoder_tb;
       fail($sformatf("%s[%0d] was not both accepted and returned", slot_set[slot], index));
   endtask
 
+  // the same, to the first payload beat, sent with a 257th beat when framing
+  // is set so that it is returned undecoded
+  task automatic send_alone_first(int slot, int index, bit framing, output longint cycles, output int engine);
+    source_item item;
+    engine = count_in % 8;
+    item = framing ? send_long(slot, index, 1) : send_codeword(slot, index);
+    wait_drain(8000);
+    cycles = -1;
+    if (latency_of_item.exists(item.id))
+      cycles = latency_of_item[item.id];
+    else
+      fail($sformatf("%s[%0d] was not returned", slot_set[slot], index));
+  endtask
+
   function automatic string_queue test_list(string names);
     string_queue list;
     int start;
@@ -1720,6 +1734,7 @@ module ldpc_decoder_tb;
 
   task automatic run_late_stop();
     longint full_cycles [8];
+    longint clean_cycles [8];
     longint full_worst;
     longint flip_worst;
     longint cycles;
@@ -1856,6 +1871,22 @@ module ldpc_decoder_tb;
       fail($sformatf("%0d codewords of the stream were accepted more than %0d cycles after the one before, the worst %0d", over, BEATS, accept_worst));
     if (watch_ready_low > 0)
       fail($sformatf("sr_ready low for %0d cycles inside the stream of codewords with six iterations", watch_ready_low));
+
+    // each codeword converged at load alone, then the same rows returned
+    // undecoded, on the same engine
+    for (int e = 0; e < 8; e++) clean_cycles[e] = -1;
+    for (int n = 0; n < 8; n++) begin
+      send_alone_first(0, LATE_CLEAN + n, 1'b0, cycles, engine);
+      clean_cycles[engine] = cycles;
+    end
+    for (int n = 0; n < 8; n++) begin
+      send_alone_first(0, LATE_CLEAN + n, 1'b1, cycles, engine);
+      note($sformatf("late_stop/late[%0d] on engine %0d: first payload beat %0d cycles after the first beat accepted when converged at load, %0d when undecoded",
+                     LATE_CLEAN + n, engine, clean_cycles[engine], cycles));
+      if (clean_cycles[engine] > cycles && cycles >= 0)
+        fail($sformatf("late_stop/late[%0d], converged at load, reached its first payload beat on engine %0d after %0d cycles, later than undecoded (%0d)",
+                       LATE_CLEAN + n, engine, clean_cycles[engine], cycles));
+    end
 
     note($sformatf("late_stop figures (cycles): full iteration %0d, single flips at rows 248 to 255 worst %0d, ninth codeword's last beat %0d after the first's, six-iteration codeword %0d, stream interval worst %0d",
                    full_worst, flip_worst, gap, case2_cycles, accept_worst));

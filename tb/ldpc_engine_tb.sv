@@ -276,6 +276,7 @@ module ldpc_engine_tb;
 
   row_item_t row_queue [$];
   bit junk_idle = 1'b0;
+  bit loading = 1'b0;
   longint busy_low_edge = 0;
   longint rise_edge = -1;
   int credits_allowed = 0;
@@ -337,6 +338,7 @@ module ldpc_engine_tb;
     bus_load = 1'b1;
     bus_row = list_row(item.slot, item.index, item.row);
     bus_last = item.row == ROWS - 1;
+    loading = item.row != ROWS - 1;
     if (item.row == ROWS - 1) bus_framing = item.framing;
     else bus_framing = item.junk_framing ? next_random(1) % 4 == 0 : 1'b0;
     if (item.row == 0) begin
@@ -602,6 +604,18 @@ module ldpc_engine_tb;
       fail($sformatf("out_status 0x%02h outside the last beat", out_status));
   endfunction
 
+  // out_data must hold from one beat to the next. It is judged only while
+  // no codeword in the engine has had its last row, because the engine also
+  // takes row 0 of every squashed speculative unload into out_data
+  logic [31:0] previous_data = '0;
+
+  function automatic void check_hold();
+    if (!out_valid && (held.size() == 0 || (held.size() == 1 && loading)) && out_data != previous_data)
+      fail($sformatf("out_data changed from 0x%08h to 0x%08h with out_valid low and no codeword past its last row",
+                     previous_data, out_data));
+    previous_data = out_data;
+  endfunction
+
   // registers are held in reset from the edge after the first low sample of
   // rst_n up to the edge that first samples it high
   function automatic void check_outputs();
@@ -610,10 +624,12 @@ module ldpc_engine_tb;
       if (out_valid || busy || out_status != 7'd0)
         fail($sformatf("out_valid %b, busy %b, out_status 0x%02h in reset", out_valid, busy, out_status));
       busy_seen = 1'b0;
+      previous_data = out_data;
       return;
     end
     check_busy();
     check_beat();
+    check_hold();
     busy_seen = busy;
   endfunction
 
