@@ -388,3 +388,47 @@ the clock round no register clock pin over 60 ps at TT, so no cell changed
 and nothing was routed again; the final report and GDS were made once more,
 and the netlist is identical to engine 11's. Engine 11 itself and its
 sign-off stand as recorded above.
+
+Engine of the speculative unload (clean run of 1dd5dfc)
+-------------------------------------------------------
+
+The RTL of e1dc024 reads rows 0 to 4 after the load and after each
+iteration below the cap as speculative unload reads, and puts every beat
+through a three-stage delay line, about 110 registers more. ``make signoff``
+on a clean clone of 1dd5dfc (empty HOME, 8 threads for the engine) built
+the engine in 1 h 52 min beside other jobs. Global routing ended with its
+repair at -1.3 ps (RSZ-0062, ``score_s[193]``), and detailed routing with
+no violation. The threshold ECO found no RVT cell on a failing path and
+changed nothing, and the routed ECO found no input pin over 320 ps and no
+register clock pin over 60 ps.
+
+The flow's own final report reads setup -7.0 ps at SS, on ``scan_en`` to
+the scan enables of the code table's registers, because the flow gives
+every input 300 ps of slew. Sign-off's timing, with the port's driving cell,
+passes on every corner and mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - engine 11
+     - engine ``base`` of 1dd5dfc
+   * - Setup at SS (sign-off, func)
+     - +7.3 ps
+     - +5.1 ps (``best_product_by_row[9]`` to ``score_s[149]``)
+   * - Hold at FF (sign-off, func)
+     - +6.5 ps
+     - +7.0 ps (``load_row_q`` to bank 2)
+   * - Setup at SS, scan_shift
+     - n/a
+     - +4,738.7 ps
+   * - Cells, final (without taps, fill and decap)
+     - 51,859
+     - 54,342 (4,721 flops)
+   * - Utilization, final
+     - 56.6%
+     - 58.2%
+
+The sign-off of this engine is in
+``runs/reports/ldpc_engine_base_1dd5dfc_signoff.txt`` and its layout in
+``runs/pictures/ldpc_engine_final.png``.

@@ -500,6 +500,16 @@ the last column give the cause and the reports.
      - not ended; its build was not kept for a later session
      - ldpc_decoder_route
 
+   * - engine and decoder ``base``, ``make signoff``
+     - e1dc024 (speculative unload); 1dd5dfc, clean clone, empty HOME, 8 and 12 threads
+     - engine: every stage (1 h 52 min beside other jobs); top: ``top-synth`` to ``top-final`` (top route 0 violations), in ``top-eco`` at the landing
+     - +5.1 (engine, SS, sign-off)
+     - n/a
+     - +7.0 (engine, FF, sign-off)
+     - n/a
+     - engine ``5_route_drc.rpt``: 0 violations at the end; the flow's own final report reads setup -7.0 ps at SS on ``scan_en`` to the code table's scan enables (its SDC gives every input 300 ps of slew), where sign-off's slack passes
+     - engine sign-off SIGNOFF FAIL, 27 passed, record alone failed (figures of engine 11 in ``runs/signoff.csv``); ``runs/reports/ldpc_engine_base_1dd5dfc_signoff.txt``; top crossings PASS 9 of 9 on its global-route netlist, ``runs/reports/ldpc_decoder_crossings_1dd5dfc.txt``
+     - ldpc_engine_route
 Figures of engines 6 to 9 and decoders 5 to 8 are with extracted parasitics and
 propagated clocks; the earlier rows are placement estimates. Report excerpts
 are in ``runs/reports/`` and the layout pictures in ``runs/pictures/``.

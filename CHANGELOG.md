@@ -16,6 +16,12 @@
   hooks.
 - The top's crossings configuration lists T and the cap as qualified data
   into the loader's registers (ba73c4a).
+- `make signoff` on a clean clone of 1dd5dfc: the engine of the present RTL
+  passes 27 checks of sign-off (setup +5.1 ps at SS, hold +7.0 ps at FF) and
+  fails the record check alone, on figures recorded for engine 11; the top
+  was routed with no violation and was in its ECO stages
+  (`runs/reports/ldpc_engine_base_1dd5dfc_signoff.txt`). The stage key
+  leaves out the design lists' benches (1dd5dfc).
 - Specification and Interface: beats taken ahead of a busy engine, the
   CORE_STATUS reset value (0x2), when a write takes effect, `pl_valid` until
   its beat is taken, the dropped tail after beat 256, when the result
