@@ -502,7 +502,7 @@ the last column give the cause and the reports.
 
    * - engine and decoder ``base``, ``make signoff``
      - e1dc024 (speculative unload); 1dd5dfc, clean clone, empty HOME, 8 and 12 threads
-     - engine: every stage (1 h 52 min beside other jobs); top: ``top-synth`` to ``top-final`` (top route 0 violations), in ``top-eco`` at the landing
+     - engine: every stage (1 h 52 min beside other jobs); top: ``top-synth`` to ``top-eco`` ended (top route 0 violations; threshold ECO: 18 cells to RVT, flow's SS hold -9.9 to +4.2 ps), stopped at the start of ``top-eco-route``
      - +5.1 (engine, SS, sign-off)
      - n/a
      - +7.0 (engine, FF, sign-off)

@@ -19,7 +19,7 @@
 - `make signoff` on a clean clone of 1dd5dfc: the engine of the present RTL
   passes 27 checks of sign-off (setup +5.1 ps at SS, hold +7.0 ps at FF) and
   fails the record check alone, on figures recorded for engine 11; the top
-  was routed with no violation and was in its ECO stages
+  was routed with no violation and ended its threshold ECO
   (`runs/reports/ldpc_engine_base_1dd5dfc_signoff.txt`). The stage key
   leaves out the design lists' benches (1dd5dfc).
 - Specification and Interface: beats taken ahead of a busy engine, the

@@ -25,8 +25,8 @@ is routed with no violation and passes 27 checks of sign-off, timing among
 them (setup +5.1 ps at SS, hold +7.0 ps at FF), but is not signed off: its
 record check fails, because `runs/signoff.csv` still holds engine 11's
 figures and four of them (cells, cell area, timed endpoints, wire length)
-moved by more than 2% with the new registers. The top of this RTL was in
-its ECO stages at this commit and has not been through sign-off yet. The
+moved by more than 2% with the new registers. The top of this RTL has ended
+`top-eco` (stamps through it) and has not been through sign-off yet. The
 top's figures in the table are those of decoder 22 on engine 11's views,
 which passed every check of sign-off but drc, a `tool:` row (`signoff/pending`; `scripts/check_drc_macro_pins.py` stands in).
 
@@ -87,8 +87,10 @@ present RTL and benches. `runs/runs.rst` lists the runs and
   that `runs/signoff.csv` holds its figures; until then its record check
   fails (`runs/reports/ldpc_engine_base_1dd5dfc_signoff.txt`).
 - The top of the present RTL: `make signoff` on the clean clone of 1dd5dfc
-  had routed the top with no violation and was in `top-eco` at this
-  commit (`runs/pictures/ldpc_decoder_1dd5dfc_final.png`) (`runs/runs.rst`). Its
+  routed the top with no violation and ended `top-eco` (hold at SS
+  -9.9 to +4.2 ps and at FF +3.2 ps on the flow's figures, 18 cells to RVT);
+  `top-eco-route` had just started at this commit and was stopped with the
+  session (`runs/pictures/ldpc_decoder_1dd5dfc_final.png`) (`runs/runs.rst`). Its
   stages, the sign-off of both levels, the own checks and the views are
   still to come.
 - The top's drc on the via pads over the kit macros' M4 supply pins inside
