@@ -16,19 +16,8 @@ proc ldpc_driver {net} {
   return ""
 }
 
-# A copy of the clock buffer template on the net input_net, driving a new
-# clock net, placed at (x, y) for legalization.
-proc ldpc_copy_buffer {template input_net name net_name x y} {
-  set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [$template getMaster] $name]
-  [$buffer findITerm A] connect $input_net
-  set net [odb::dbNet_create $block $net_name]
-  $net setSigType CLOCK
-  [$buffer findITerm Y] connect $net
-  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-  $buffer setPlacementStatus PLACED
-  return $net
-}
+# ldpc_copy_buffer, ldpc_centroid
+source $::env(PROJECT_DIR)/flow/scripts/clock_procs.tcl
 
 # Each macro gets a clock buffer of its own, a copy of the nearest leaf
 # buffer of the ungated register tree on that leaf's input net, so that the
@@ -245,14 +234,7 @@ if {[info exists ::env(LDPC_CLOCK_SINK_REACH)]} {
       foreach side {west east} {
         set group [dict get $far $side]
         if {[llength $group] == 0} continue
-        set cx 0
-        set cy 0
-        foreach member $group {
-          set cx [expr {$cx + [lindex $member 1]}]
-          set cy [expr {$cy + [lindex $member 2]}]
-        }
-        set cx [expr {$cx / [llength $group]}]
-        set cy [expr {$cy / [llength $group]}]
+        lassign [ldpc_centroid $group 1 2] cx cy
         set net [ldpc_copy_buffer $inst [[$inst findITerm A] getNet] clkbuf_split_$copies clknet_split_$copies $cx $cy]
         foreach member $group {
           set iterm [lindex $member 0]

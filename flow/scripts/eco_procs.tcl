@@ -121,6 +121,7 @@ proc ldpc_eco_clock_sinks {target min_gain} {
   set dbu [$block getDbUnitsPerMicron]
   set gain [expr {round($min_gain * $dbu)}]
   set moves {}
+  set ::ldpc_eco_clock_unmoved [dict create]
   foreach pin [all_registers -clock_pins] {
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
     if {[[$inst getMaster] isBlock]} continue
@@ -153,6 +154,7 @@ proc ldpc_eco_clock_sinks {target min_gain} {
     if {$best eq "" || [lindex $best 0] > $own - $gain} {
       utl::info FLW 994 [format "%s (%.1f ps): no sibling leaf of %s stands %.1f um nearer; not moved" \
         [get_full_name $pin] $slew [$driver getName] $min_gain]
+      dict lappend ::ldpc_eco_clock_unmoved [$driver getName] $iterm
       continue
     }
     lappend moves [list $iterm [lindex $best 1] $slew $own [lindex $best 0]]
@@ -168,6 +170,81 @@ proc ldpc_eco_clock_sinks {target min_gain} {
       [expr {$own / double($dbu)}] [$new_net getName] [expr {$distance / double($dbu)}]]
   }
   return [llength $moves]
+}
+
+# Clock round, after ldpc_eco_clock_sinks: a leaf buffer whose register
+# clock pins stay over the target with no sibling nearer is split. A copy of
+# it (same cell) on its parent net stands at the centroid of those pins, and
+# takes every register of the leaf that stands nearer the centroid than the
+# leaf itself, the slow pins among them; when that would be all of them, the
+# half nearer the leaf stays. More than 20 such registers go to two copies,
+# the west and the east half, each at its half's centroid. The copy stands at the leaf's level, so the
+# moved registers keep their insertion delay to within the wires that change.
+# In the clean run of 1dd5dfc the tree builder's post-step had moved 36
+# registers of u_dispatcher.bus_row onto clkbuf_4_7__f_u_dispatcher.row_clk
+# (a BUFx12 then driving 42 registers over 63 um), and 36 of them read up to
+# 78.9 ps at TT against the limit of 60, none with a sibling leaf nearer.
+# Returns the number of copies.
+source $::env(PROJECT_DIR)/flow/scripts/clock_procs.tcl
+proc ldpc_eco_clock_split {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set copies 0
+  dict for {driver_name slow} $::ldpc_eco_clock_unmoved {
+    set driver [$block findInst $driver_name]
+    set leaf_net [[$driver findITerm Y] getNet]
+    set parent [[$driver findITerm A] getNet]
+    lassign [ldpc_centroid [lmap iterm $slow {ldpc_eco_centre [$iterm getInst]}] 0 1] cx cy
+    set sinks {}
+    set taken {}
+    foreach iterm [$leaf_net getITerms] {
+      if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+      if {![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} continue
+      lassign [ldpc_eco_centre [$iterm getInst]] x y
+      set own [ldpc_eco_distance $driver $x $y]
+      lappend sinks [list $iterm $own $x $y]
+      if {$iterm in $slow || abs($x - $cx) + abs($y - $cy) < $own} {
+        lappend taken [list $iterm $own $x $y]
+      }
+    }
+    if {[llength $taken] == [llength $sinks]} {
+      set taken [lrange [lsort -real -decreasing -index 1 $taken] 0 [expr {[llength $taken] / 2 - 1}]]
+    }
+    if {[llength $taken] == 0} continue
+    # more than 20 registers go to two copies, the west and the east half
+    set groups [list $taken]
+    if {[llength $taken] > 20} {
+      set by_x [lsort -integer -index 2 $taken]
+      set half [expr {[llength $by_x] / 2}]
+      set groups [list [lrange $by_x 0 [expr {$half - 1}]] [lrange $by_x $half end]]
+    }
+    foreach group $groups {
+      lassign [ldpc_centroid $group 2 3] gx gy
+      while {[$block findInst clkbuf_eco_split_$copies] ne "NULL" || [$block findNet clknet_eco_split_$copies] ne "NULL"} {
+        incr copies
+      }
+      set name clkbuf_eco_split_$copies
+      set net [ldpc_copy_buffer $driver $parent $name clknet_eco_split_$copies \
+        [expr {$gx - [[$driver getMaster] getWidth] / 2}] $gy]
+      foreach entry $group {
+        set iterm [lindex $entry 0]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      utl::info FLW 915 [format "%s (%s, %d registers, %d of them slow): %d registers to its copy %s at (%.1f, %.1f) um" \
+        $driver_name [[$driver getMaster] getName] [llength $sinks] [llength $slow] [llength $group] $name \
+        [expr {$gx / double($dbu)}] [expr {$gy / double($dbu)}]]
+      incr copies
+    }
+  }
+  utl::info FLW 916 "[dict size $::ldpc_eco_clock_unmoved] leaf buffers split into $copies copies"
+  return $copies
+}
+
+# a cell's centre, in DBU
+proc ldpc_eco_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 # Manhattan distance from a cell's centre to a point, in DBU.

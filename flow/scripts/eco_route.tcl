@@ -7,7 +7,8 @@
 #          a strip net's spine cell moves into its corridor's mouth, and
 #          repair_design takes the other nets (flow/scripts/eco_procs.tcl)
 #   clock  moves register clock pins over ECO_CLOCK_SLEW_TARGET (ps) at the
-#          typical corner to a nearer sibling leaf (flow/scripts/eco_procs.tcl)
+#          typical corner to a nearer sibling leaf, and splits a leaf whose
+#          slow pins have none (flow/scripts/eco_procs.tcl)
 # Port budgets then name the register nearest the mean clock arrival of that
 # corner alone, as sign-off does; with both corners loaded, the flow's
 # reference register stood 30 ps from sign-off's at SS in run decoder 8.
@@ -132,6 +133,7 @@ switch $::env(ECO_KIND) {
   }
   clock {
     ldpc_eco_clock_sinks $::env(ECO_CLOCK_SLEW_TARGET) $::env(ECO_CLOCK_MIN_GAIN)
+    ldpc_eco_clock_split
   }
 }
 
