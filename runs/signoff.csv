@@ -22,18 +22,18 @@ ldpc_decoder,wire_length_um,412950
 ldpc_engine,bench_codeword_cycles,256
 ldpc_engine,bench_iteration_cycles,256
 ldpc_engine,bench_lanes,8
-ldpc_engine,bench_mean_six_cycles,274.3
-ldpc_engine,bench_sustained_end_ns,14880.8
+ldpc_engine,bench_mean_six_cycles,274.26
+ldpc_engine,bench_sustained_end_ns,14884.1
 ldpc_engine,bench_sustained_start_ns,1417.8
-ldpc_engine,cell_area_um2,6456.72
+ldpc_engine,cell_area_um2,6718
 ldpc_engine,core_area_um2,16777.5
 ldpc_engine,die_area_um2,17915.9
 ldpc_engine,excepted_endpoints,0
 ldpc_engine,exceptions,2
-ldpc_engine,hold_slack_ns,0.006521
+ldpc_engine,hold_slack_ns,0.007035
 ldpc_engine,period_ns,1.111
-ldpc_engine,power_mw,36.1637
-ldpc_engine,setup_slack_ns,0.007267
-ldpc_engine,synth_cells,44373
-ldpc_engine,timed_endpoints,24137
-ldpc_engine,wire_length_um,249884
+ldpc_engine,power_mw,36.5138
+ldpc_engine,setup_slack_ns,0.00512
+ldpc_engine,synth_cells,46684
+ldpc_engine,timed_endpoints,24667
+ldpc_engine,wire_length_um,261548
