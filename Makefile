@@ -85,7 +85,11 @@ engine-eco: $(PLATFORM_STAMP)
 # ECO rounds on the routed engine, as at the top (top-eco-route), on
 # sign-off's extraction of the routed database, with the targets at
 # sign-off's limits: only real violations are repaired, so a clean engine is
-# left as it is and nothing is routed again.
+# left as it is and nothing is routed again. The setup round times the
+# flow's constraints, which give each data input the 300 ps slew that the
+# views promise (scripts/engine_inputs.sh times the final engine so): in
+# the clean run of 1dd5dfc, scan_en into the code table's scan enables read
+# -7.9 ps at SS there, through a BUFx10 with 61 loads.
 ENGINE_ECO_ROUTE_SPEF = build/ldpc_engine/eco_spef/$(ENGINE_VARIANT)/route
 ENGINE_ECO_ROUTE_SLEW_TARGET ?= 320
 ENGINE_ECO_ROUTE_CLOCK_SLEW_TARGET ?= 60
@@ -98,6 +102,7 @@ engine-eco-route: $(PLATFORM_STAMP)
 	signoff run signoff/ldpc_engine.toml -D variant=$(ENGINE_VARIANT) --only parasitics \
 		--out $(ENGINE_ECO_ROUTE_SPEF)
 	$(call engine_eco_round,slew,slow,SS,0)
+	$(call engine_eco_round,setup,slow,SS,0)
 	$(call engine_eco_round,clock,typical,TT,1)
 	$(call eco_repairs,$(ENGINE_RESULTS),clock,$(call orfs,ldpc_engine,$(ENGINE_VARIANT),$(call eco_repair_args,clock,typical)))
 	$(call orfs,ldpc_engine,$(ENGINE_VARIANT),do-6_report do-gds)

@@ -2,6 +2,19 @@
 
 ## Unreleased
 
+- `engine-eco-route` runs a setup round at SS on the flow's constraints
+  (300 ps at each data input) between its slew and clock rounds. The
+  engine of the present RTL met sign-off (SIGNOFF PASS, 28 checks, figures
+  recorded: `runs/reports/ldpc_engine_base_1dd5dfc_record.txt`) but missed
+  `scripts/engine_inputs.sh` by 7.9 ps on `scan_en` at SS
+  (`runs/reports/own_checks_engine_base_1dd5dfc.txt`).
+- The routed ECO's clock round splits a leaf buffer whose slow register
+  clock pins have no nearer sibling leaf (4ab070c,
+  `ldpc_eco_clock_split`): a copy of the leaf on its parent net at the
+  centroid of those pins (two copies above 20 registers) takes the
+  registers nearer it. On the top of the clean run of 1dd5dfc after
+  `top-eco`, sign-off's clocks check read 78.9 ps at TT against 60 on 48
+  pins of two overloaded leaves (`runs/reports/ldpc_decoder_base_1dd5dfc_pre_eco_route.txt`).
 - Engine (e1dc024): the five reads after the last load row and after row 255
   of each iteration below the cap also serve as unload reads, and are kept
   when convergence is seen in time. A codeword whose last flip falls in rows

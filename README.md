@@ -19,16 +19,29 @@ The block is **not signed off**. Since e1dc024 the engine reads the five
 rows after the load and after each iteration as speculative unload reads
 (Specification, Decision memory and convergence), so the layouts of release
 1.1 (run engine 11 and run decoder 22, RTL of afcab35) are not of this RTL.
-The present RTL is being built by `make signoff` on a clean clone of
-1dd5dfc (run engine `base` and decoder `base`, section Open). Its engine
-is routed with no violation and passes 27 checks of sign-off, timing among
-them (setup +5.1 ps at SS, hold +7.0 ps at FF), but is not signed off: its
-record check fails, because `runs/signoff.csv` still holds engine 11's
-figures and four of them (cells, cell area, timed endpoints, wire length)
-moved by more than 2% with the new registers. The top of this RTL has ended
-`top-eco` (stamps through it) and has not been through sign-off yet. The
-top's figures in the table are those of decoder 22 on engine 11's views,
-which passed every check of sign-off but drc, a `tool:` row (`signoff/pending`; `scripts/check_drc_macro_pins.py` stands in).
+
+- **Engine of the present RTL** (run engine `base`, built by `make signoff`
+  on a clean clone of 1dd5dfc): **SIGNOFF PASS**, 28 checks passed, its
+  figures recorded in `runs/signoff.csv`
+  (`runs/reports/ldpc_engine_base_1dd5dfc_record.txt`). Of the own checks,
+  scan shift, the commit bound and the layout targets pass on it, but
+  `scripts/engine_inputs.sh` **fails**: with the 300 ps input slew that the
+  engine's views promise, `scan_en` into the code table's scan enables reads
+  -7.9 ps of setup at SS in func mode (sign-off's BUFx4 driver gives it
+  positive slack). The routed engine ECO now has a setup round on the
+  flow's constraints, which carry that slew (section Open); its run on this
+  engine had not ended at this commit.
+- **Top of the present RTL**: not signed off and not yet through sign-off.
+  On the top after `top-eco`, sign-off's clocks check read 78.9 ps at TT
+  against 60 on 48 register clock pins of two overloaded leaves, and
+  electrical 4 pins over 320 ps at SS
+  (`runs/reports/ldpc_decoder_base_1dd5dfc_pre_eco_route.txt`). The routed
+  ECO's clock round now splits such leaves (4ab070c). Its `top-eco-route`
+  on that top had not ended at this commit (section Open).
+
+The top's figures in the table are those of decoder 22 on engine 11's
+views, which passed every check of sign-off but drc, a `tool:` row
+(`signoff/pending`; `scripts/check_drc_macro_pins.py` stands in).
 
 `make signoff` builds both levels from a clean checkout and signs them off
 (section Use). Each stage leaves a stamp of its inputs' content
@@ -40,8 +53,10 @@ are the detailed routes of the top's ECO stages.
 ## Targets
 
 Rows that name engine `base` are from the clean run of 1dd5dfc, on the
-present RTL (`signoff run signoff/ldpc_engine.toml -j 3 -D variant=base`,
-SIGNOFF FAIL, 27 checks passed, failed record alone; `runs/reports/ldpc_engine_base_1dd5dfc_signoff.txt`).
+present RTL (`signoff run signoff/ldpc_engine.toml -j 3 -D variant=base
+--record`, SIGNOFF PASS, 28 checks passed;
+`runs/reports/ldpc_engine_base_1dd5dfc_record.txt`), and its own checks in
+`runs/reports/own_checks_engine_base_1dd5dfc.txt`.
 Rows that name engine 11 or a decoder are of the RTL of afcab35, before the
 speculative unload: engine 11 was SIGNOFF PASS (`--release` passed too), and
 decoder 22, on engine 11's views, SIGNOFF OPEN with 28 checks passed and only
@@ -55,44 +70,56 @@ present RTL and benches. `runs/runs.rst` lists the runs and
 | Core clock 900 MHz at SS 0.63 V 100 C | engine setup +5.1 ps (SS, `score_s[149]`), hold +7.0 ps (FF) at every corner and mode; top setup +22.0 ps (SS), hold +4.2 ps (FF; TT +9.8 ps) | engine base, decoder 22 | met |
 | APB 100 MHz | met at every corner | decoder 22 | met |
 | Scan shift 100 MHz | engine met; top scan_shift setup +650.0 ps, hold +4.2 ps | engine 11, decoder 22 | met |
-| Uncertainty 35/8 ps, OCV 5%, macros 10% | `sdc` check passes at both levels | engine 11, decoder 22 | met |
-| Clock-domain crossings | every crossing listed and synchronized at both levels | engine 11, decoder 22 | met |
+| Uncertainty 35/8 ps, OCV 5%, macros 10% | `sdc` check passes at both levels | engine base, decoder 22 | met |
+| Clock-domain crossings | every crossing listed and synchronized at both levels; the top of the present RTL passes 9 of 9 on its global-route netlist (`runs/reports/ldpc_decoder_crossings_1dd5dfc.txt`) | engine base, decoder 22 | met |
 | Timing model of the top against flat timing (tolerance 45 ps) | 20 ports over, all at SS and the model optimistic, up to +68.0 ps (`scan_in[2]` hold); 22 on decoder 18, 37 on decoder 9 | `scripts/model_vs_flat.sh`, decoder 22 (`runs/reports/model_vs_flat_d22.txt`) | missed (Integration note, Timing model accuracy) |
 | Port budgets (445/500 ps streams, 5 ns APB) | `sdc` and `constrained` pass; port registers within 33.7 ps of the mean clock arrival at SS (bar 55.6; 34.2 ps in decoder 18) | engine 11, decoder 22 | met |
-| Engine inputs at the 300 ps that its views promise | setup +7.3 ps (SS), hold +6.5 ps (FF), every corner and mode | `scripts/engine_inputs.sh`, engine 11 | met |
-| Full scan, every chain shifts | engine 2 chains (2,308 and 2,307 flops), top 18 chains; SCAN PASS on the final netlists | `scripts/scan_shift_sim.sh`, engine 11, decoder 22 | met |
+| Engine inputs at the 300 ps that its views promise | setup -7.9 ps at SS in func mode, `scan_en` to `u_table.g_entry[29].stored[38]` SE through a BUFx10 with 61 loads; hold +7.0 ps (FF); the other corners and modes pass (engine 11: setup +7.3 ps) | `scripts/engine_inputs.sh`, engine base (`runs/reports/own_checks_engine_base_1dd5dfc.txt`) | missed (section Open) |
+| Full scan, every chain shifts | engine 2 chains (2,361 and 2,360 flops), top 18 chains; SCAN PASS on the final netlists | `scripts/scan_shift_sim.sh`, engine base, decoder 22 | met |
 | No unknown control output after reset | RESET_X PASS on the RTL and on the final netlists | `scripts/reset_x_sim.sh`, engine 11, decoder 22 | met |
-| Flip commits within 7 cycles | 5 cycles, 5,221 flips | `scripts/commit_bound.sh`, own checks of decoder 22 | met |
+| Flip commits within 7 cycles | 5 cycles, 5,221 flips | `scripts/commit_bound.sh` on the present RTL | met |
 | Flat timing of the top with eight engines | setup +7.3 ps (inside the engines), hold +12.2 ps (slow) and +4.2 ps (fast), both modes; top registers 7.8 ps after the engines' mean arrival at slow (525.0 against 517.2 ps) | `scripts/flat_timing.sh`, engine 11, decoder 22 | met |
 | Block 2:1 | 584.28 x 292.14 um | decoder 22 | met |
-| Die area at most 18,000 um2 (engine) and 173,500 um2 (top) | 17,916 um2 and 170,692 um2 (`goals` passes) | engine 11, decoder 22 | met |
+| Die area at most 18,000 um2 (engine) and 173,500 um2 (top) | 17,916 um2 and 170,692 um2 (`goals` passes) | engine base, decoder 22 | met |
 | Streams north, APB and clocks south, on M7 | pin order and sides checked on the final top | `scripts/check_layout_targets.py`, decoder 22 | met |
 | Engine utilization 53%, aspect 1:1 to 1:1.6 | 58.2% final (56.6% in engine 11); 138.24 x 129.6 um (1:1.07) | engine base | met |
 | Channels at most 12 um | 10.368 um | decoder 22 | met |
 | Engines M1 to M6, top to M7, M8 and M9 power | engine DRC clean on the sampled windows; top 3,614 M4.W.3 markers and no other judged rule, all on via pads over the kit macros' supply pins inside the engines | engine 11, decoder 22, `scripts/check_drc_macro_pins.py` | top open (`tool:` row) |
 | SLVT at most 32% | 0% at both levels | engine 11, decoder 22 | met |
-| Static IR drop 1.5% per level, 3% per rail | engine 1.26% VDD, 1.28% VSS; top 0.65% VDD, 0.87% VSS; split drop 1.92% VDD and 2.15% VSS | engine 11, decoder 22, `scripts/check_block_targets.py` | met |
+| Static IR drop 1.5% per level, 3% per rail | engine 1.27% VDD, 1.28% VSS (engine base); top 0.65% VDD, 0.87% VSS and split drop 1.92% VDD and 2.15% VSS (decoder 22 on engine 11) | engine base, decoder 22, `scripts/check_block_targets.py` | met |
 | 40 macros, no fakeram_256x128 | 8 engines x (4 + 1) | `scripts/check_block_targets.py`, engine 11, decoder 22 | met |
 | One codeword every 256 cycles (six iterations or fewer) | 256.00 cycles; late-stop test: 2,048 cycles for eight codewords behind one whose last flip is in iteration 6, row 255, and no `sr_ready` low cycle (`runs/reports/late_stop_e1dc024.txt`) | bench workload, cap,late_stop | met |
 | 2,048 cycles an iteration over the lanes | 256 x 8 = 2,048 | bench workload | met |
 | Mean of six iterations | 274.3 cycles a codeword | bench mean_six | known limitation of in-order return |
-| Cells: 24,000 an engine, 15,000 at the top, 207,000 in all | engine 44,373 synthesized, 51,859 final; top 35,585 final; 450,457 in all (without taps, fill and decap) | engine 11, decoder 22 | over the plan; `size` passes at both levels. The block is built at 8 lanes, since at 4 an iteration takes 512 cycles and a six-iteration codeword comes every 448 cycles instead of 256; the 4-lane count is an estimate and was not built (Specification, Floorplan) |
-| Testbench, gate-level runs | top 16 of 16 bench items, gatesim 24 of 24 at both levels | engine 11, decoder 22 | met |
+| Cells: 24,000 an engine, 15,000 at the top, 207,000 in all | engine 46,684 synthesized (engine base; 44,373 in engine 11), 51,859 final; top 35,585 final; 450,457 in all (without taps, fill and decap), the final counts of engine 11 and decoder 22 | engine base, engine 11, decoder 22 | over the plan; `size` passes at both levels. The block is built at 8 lanes, since at 4 an iteration takes 512 cycles and a six-iteration codeword comes every 448 cycles instead of 256; the 4-lane count is an estimate and was not built (Specification, Floorplan) |
+| Testbench, gate-level runs | engine 15 of 15 bench items and gatesim 24 of 24 (engine base); top 16 of 16 bench items and gatesim 24 of 24 (decoder 22) | engine base, decoder 22 | met |
 | Coverage | lines and branches 100% at both levels | bench of ef51068 (`signoff --only ...,coverage`) | met |
 | Mutants | top 30 of 30, control 20 of 20 (benches of 7cf8d65); engine 28 of 30, control 19 of 20 with both benches and 15 of 20 by the block bench alone (benches of ef51068, release bar 14) | `signoff --only ...,mutants` on the present RTL | met at both levels |
 
 ## Open
 
-- The engine of the present RTL needs a sign-off run with `--record`, so
-  that `runs/signoff.csv` holds its figures; until then its record check
-  fails (`runs/reports/ldpc_engine_base_1dd5dfc_signoff.txt`).
-- The top of the present RTL: `make signoff` on the clean clone of 1dd5dfc
-  routed the top with no violation and ended `top-eco` (hold at SS
-  -9.9 to +4.2 ps and at FF +3.2 ps on the flow's figures, 18 cells to RVT);
-  `top-eco-route` had just started at this commit and was stopped with the
-  session (`runs/pictures/ldpc_decoder_1dd5dfc_final.png`) (`runs/runs.rst`). Its
-  stages, the sign-off of both levels, the own checks and the views are
-  still to come.
+- The engine's 300 ps input promise (`scripts/engine_inputs.sh`, missed
+  by 7.9 ps on `scan_en` at SS). `engine-eco-route` now runs a setup round
+  on the flow's constraints between its slew and clock rounds. On the
+  signed-off engine it resized one buffer of the `scan_en` tree and read
+  -7.0 to +2.2 ps on the flow's figures; its detailed route left 122
+  violations after pass 0, and its repair passes, the engine's sign-off
+  again and the check on the result had not ended at this commit.
+- The top of the present RTL. `make signoff` on the clean clone of 1dd5dfc
+  routed it with no violation and ended `top-eco` (18 cells to RVT). On it,
+  sign-off's clocks check failed at TT (78.9 ps against 60 on 48 pins of
+  `clkbuf_4_7__f_u_dispatcher.row_clk` and a gated leaf of `u_list_gen`,
+  which the tree builder's post-step had loaded with registers moved from
+  other leaves) and its electrical check at SS (4 pins over 320 ps, which
+  the slew round moves or buffers); setup and hold passed
+  (`runs/reports/ldpc_decoder_base_1dd5dfc_pre_eco_route.txt`). The clock
+  round of `top-eco-route` at 4ab070c split the two leaves into three
+  copies. Its detailed route left 582 violations after pass 0 and 116
+  after the first repair pass, most of them spacing to the M1 and M2 rails
+  in the spine; the second repair pass had not ended at this commit. The
+  stages after it, the top's sign-off, its own checks and the views are
+  still to come, as is `make signoff` from a clean checkout of this
+  commit, whose key differs from the clean run's.
 - The top's drc on the via pads over the kit macros' M4 supply pins inside
   the engines, which the sign-off's deck leaves out only at the engine's own
   level: a `tool:` row in `signoff/pending`, with
@@ -105,8 +132,12 @@ present RTL and benches. `runs/runs.rst` lists the runs and
   no register's arrival bears out, and `scripts/model_vs_flat.sh` finds 20
   ports where the model is optimistic at SS by more than 45 ps, up to 68.0
   ps (Integration note, Timing model accuracy).
-- Each detailed route of a top ECO works over the whole die, about an hour
-  a pass at 12 threads, however few nets change.
+- Each detailed route of an ECO works over the whole die, however few nets
+  change: about an hour a pass at 12 threads at the top; at the engine,
+  the setup round's two nets took 65 min to pass 0 at 8 threads beside
+  other jobs, with 406 violations after its first iteration. A pin without
+  access point (DRT-1231) starts the route again; it did so twice at the
+  engine and once in each of the top's first two passes of this run.
 - The engine's own bench does not reach the speculative unload (its cases
   do not converge in rows 251 to 255); the block bench's late-stop test
   does (Verification, Engine testbench).
