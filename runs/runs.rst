@@ -510,6 +510,51 @@ the last column give the cause and the reports.
      - engine ``5_route_drc.rpt``: 0 violations at the end; the flow's own final report reads setup -7.0 ps at SS on ``scan_en`` to the code table's scan enables (its SDC gives every input 300 ps of slew), where sign-off's slack passes
      - engine sign-off SIGNOFF FAIL, 27 passed, record alone failed (figures of engine 11 in ``runs/signoff.csv``); ``runs/reports/ldpc_engine_base_1dd5dfc_signoff.txt``; top crossings PASS 9 of 9 on its global-route netlist, ``runs/reports/ldpc_decoder_crossings_1dd5dfc.txt``
      - ldpc_engine_route
+
+   * - engine ``base`` sign-off with ``--record``
+     - e1dc024; the engine of the clean run of 1dd5dfc, signed off in the checkout at 4a0f85b (``-j 3``, 149 min beside the top's ECO route)
+     - sign-off: SIGNOFF PASS, 28 checks passed, 18 figures recorded
+     - +5.1 (SS, ``score_s[149]``)
+     - 0
+     - +7.0 (FF)
+     - n/a
+     - engine drc 3 of 3 passed
+     - die 17,916 um2; cell area 6,718 um2
+     - ``runs/reports/ldpc_engine_base_1dd5dfc_record.txt``; own checks ``runs/reports/own_checks_engine_base_1dd5dfc.txt`` (engine_inputs fails: -7.9 ps at SS on ``scan_en``)
+
+   * - decoder ``base`` after ``top-eco``, sign-off probe
+     - e1dc024; copy of the clean run's top after ``top-eco`` (1dd5dfc), ``signoff --only clocks,electrical,slack``
+     - sign-off checks on the routed top before ``top-eco-route``
+     - +6.6 (SS)
+     - 0
+     - +3.7
+     - n/a
+     - not run
+     - n/a
+     - clocks fail (78.9 ps at TT on 48 pins, two leaves), electrical fails (4 pins over 320 ps at SS), slack passes; ``runs/reports/ldpc_decoder_base_1dd5dfc_pre_eco_route.txt``
+
+   * - decoder ``base``, ``top-eco-route`` at 4ab070c
+     - e1dc024; the clean run's top after ``top-eco``, stage run alone in the clone (12 threads)
+     - slew round (2 buffers, 6 strip cells moved), clock round (3 pins to a sibling, two leaves split into three copies); detailed route pass 0: 582 violations (mostly metal spacing to the M1 and M2 rails in the spine, x 150 to 450 um, y 130 to 155 um); repair pass 1: 116; repair pass 2: 0
+     - -2.4 (SS, sign-off probe: ``pl_ready`` to ``u_collector.reserved``)
+     - -5.2
+     - -1.5 (FF)
+     - n/a
+     - 0 (flow)
+     - n/a
+     - clocks pass (54.5 ps at TT), electrical passes (304.7 ps at SS), slack fails; ``runs/reports/ldpc_decoder_base_4ab070c_post_eco_route.txt``
+
+   * - engine ``base``, ``engine-eco-route`` with the setup round (87912ef)
+     - e1dc024; copy of the signed-off engine, in the checkout (8 threads)
+     - setup round: 1 buffer up one size (flow's SS setup -7.0 to +2.2 ps); detailed route pass 0: 122 violations (two DRT-1231 restarts); repair pass 1: 0
+     - +1.3 (``scripts/engine_inputs.sh``, 300 ps inputs, SS)
+     - 0
+     - +6.9 (FF)
+     - n/a
+     - 0 (flow)
+     - n/a
+     - ``runs/reports/ldpc_engine_base_87912ef_setup_round.txt``
+
 Figures of engines 6 to 9 and decoders 5 to 8 are with extracted parasitics and
 propagated clocks; the earlier rows are placement estimates. Report excerpts
 are in ``runs/reports/`` and the layout pictures in ``runs/pictures/``.

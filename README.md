@@ -25,19 +25,27 @@ rows after the load and after each iteration as speculative unload reads
   figures recorded in `runs/signoff.csv`
   (`runs/reports/ldpc_engine_base_1dd5dfc_record.txt`). Of the own checks,
   scan shift, the commit bound and the layout targets pass on it, but
-  `scripts/engine_inputs.sh` **fails**: with the 300 ps input slew that the
+  `scripts/engine_inputs.sh` fails: with the 300 ps input slew that the
   engine's views promise, `scan_en` into the code table's scan enables reads
-  -7.9 ps of setup at SS in func mode (sign-off's BUFx4 driver gives it
-  positive slack). The routed engine ECO now has a setup round on the
-  flow's constraints, which carry that slew (section Open); its run on this
-  engine had not ended at this commit.
+  -7.9 ps of setup at SS in func mode
+  (`runs/reports/own_checks_engine_base_1dd5dfc.txt`). `engine-eco-route`
+  now has a setup round on the flow's constraints, which carry that slew
+  (87912ef). On this engine it resized one buffer of the `scan_en` tree, and
+  routed with no violation after one repair pass; `scripts/engine_inputs.sh`
+  then passes (setup +1.3 ps at SS, hold +6.9 ps at FF;
+  `runs/reports/ldpc_engine_base_87912ef_setup_round.txt`). The sign-off of
+  that engine had not ended at this commit (section Open).
 - **Top of the present RTL**: not signed off and not yet through sign-off.
   On the top after `top-eco`, sign-off's clocks check read 78.9 ps at TT
   against 60 on 48 register clock pins of two overloaded leaves, and
   electrical 4 pins over 320 ps at SS
-  (`runs/reports/ldpc_decoder_base_1dd5dfc_pre_eco_route.txt`). The routed
-  ECO's clock round now splits such leaves (4ab070c). Its `top-eco-route`
-  on that top had not ended at this commit (section Open).
+  (`runs/reports/ldpc_decoder_base_1dd5dfc_pre_eco_route.txt`). After
+  `top-eco-route` at 4ab070c, whose clock round split those leaves, clocks
+  (54.5 ps at TT) and electrical (304.7 ps at SS) pass, and slack fails:
+  setup -2.4 ps at SS on 4 endpoints from `pl_ready` into
+  `u_collector.reserved`, hold -1.5 ps at FF on one scan path in
+  `u_list_gen` (`runs/reports/ldpc_decoder_base_4ab070c_post_eco_route.txt`).
+  `top-eco-hold` was routing its 6 hold buffers at this commit.
 
 The top's figures in the table are those of decoder 22 on engine 11's
 views, which passed every check of sign-off but drc, a `tool:` row
@@ -98,35 +106,34 @@ present RTL and benches. `runs/runs.rst` lists the runs and
 
 ## Open
 
-- The engine's 300 ps input promise (`scripts/engine_inputs.sh`, missed
-  by 7.9 ps on `scan_en` at SS). `engine-eco-route` now runs a setup round
-  on the flow's constraints between its slew and clock rounds. On the
-  signed-off engine it resized one buffer of the `scan_en` tree and read
-  -7.0 to +2.2 ps on the flow's figures; its detailed route left 122
-  violations after pass 0, and its repair passes, the engine's sign-off
-  again and the check on the result had not ended at this commit.
+- The engine with the setup round (87912ef): its sign-off with `--record`
+  was running at this commit; `runs/signoff.csv` holds the figures of the
+  engine before the round, which differs from it by one resized buffer.
 - The top of the present RTL. `make signoff` on the clean clone of 1dd5dfc
-  routed it with no violation and ended `top-eco` (18 cells to RVT). On it,
-  sign-off's clocks check failed at TT (78.9 ps against 60 on 48 pins of
-  `clkbuf_4_7__f_u_dispatcher.row_clk` and a gated leaf of `u_list_gen`,
-  which the tree builder's post-step had loaded with registers moved from
-  other leaves) and its electrical check at SS (4 pins over 320 ps, which
-  the slew round moves or buffers); setup and hold passed
-  (`runs/reports/ldpc_decoder_base_1dd5dfc_pre_eco_route.txt`). The clock
-  round of `top-eco-route` at 4ab070c split the two leaves into three
-  copies. Its detailed route left 582 violations after pass 0 and 116
-  after the first repair pass, most of them spacing to the M1 and M2 rails
-  in the spine; the second repair pass had not ended at this commit. The
-  stages after it, the top's sign-off, its own checks and the views are
-  still to come, as is `make signoff` from a clean checkout of this
-  commit, whose key differs from the clean run's.
+  routed it with no violation and ended `top-eco` (18 cells to RVT); the
+  stages after it ran one by one in that clone at 4ab070c. Open there:
+  - setup at SS, -2.4 ps on 4 endpoints from `pl_ready` into
+    `u_collector.reserved` after `top-eco-route` (+6.6 ps before it). The
+    split moved 53 registers to new leaves, and with them the port budgets'
+    reference register; no stage after `top-eco` repairs setup, so a setup
+    round after the clock round is still to be written and run;
+  - `top-eco-hold` (6 hold buffers for -1.5 ps at FF), `top-eco-flops`,
+    `top-report` and `top-abstract` had not ended at this commit, and the
+    top was built on the engine's views before its setup round;
+  - the top's sign-off, its own checks and the views;
+  - `make signoff` from a clean checkout of this commit, whose key differs
+    from the clean run's.
+- The engine's own bench does not reach the speculative unload (its cases
+  do not converge in rows 251 to 255); the block bench's late-stop test
+  does (Verification, Engine testbench).
 - The top's drc on the via pads over the kit macros' M4 supply pins inside
   the engines, which the sign-off's deck leaves out only at the engine's own
   level: a `tool:` row in `signoff/pending`, with
   `scripts/check_drc_macro_pins.py` standing in (it passed on decoder 22 and
   engine 11, 3,614 M4.W.3 markers, all on such pins, and no other judged
   rule). The row was last tried with signoff 1.6d on decoder 22; it was not
-  tried again at this commit, since no top layout of this RTL exists yet.
+  tried again at this commit, since the top of this RTL has not reached
+  sign-off.
 - The top's timing views (decoder 22) give a maximum clock tree path below
   the minimum at TT and FF (at FF 206.8 against 259.0 ps for `clk`), which
   no register's arrival bears out, and `scripts/model_vs_flat.sh` finds 20
@@ -138,9 +145,11 @@ present RTL and benches. `runs/runs.rst` lists the runs and
   other jobs, with 406 violations after its first iteration. A pin without
   access point (DRT-1231) starts the route again; it did so twice at the
   engine and once in each of the top's first two passes of this run.
-- The engine's own bench does not reach the speculative unload (its cases
-  do not converge in rows 251 to 255); the block bench's late-stop test
-  does (Verification, Engine testbench).
+- The tree builder's post-step (`flow/scripts/cts_post.tcl`) moves
+  registers to a nearer leaf without weighing that leaf's load, and steps
+  a slow leaf up one size only; in the clean run of 1dd5dfc that left two
+  leaves at 78.9 and 69.6 ps at TT, which only the routed clock round's
+  split brought under the limit.
 - The top's tree builder meets the engines' insertion delay with chains of
   delay buffers ahead of the register tree, so the top's registers are
   clocked late and the clock gates early, which makes the input budgets into
