@@ -115,8 +115,10 @@ present RTL and benches. `runs/runs.rst` lists the runs and
   - setup at SS, -2.4 ps on 4 endpoints from `pl_ready` into
     `u_collector.reserved` after `top-eco-route` (+6.6 ps before it). The
     split moved 53 registers to new leaves, and with them the port budgets'
-    reference register; no stage after `top-eco` repairs setup, so a setup
-    round after the clock round is still to be written and run;
+    reference register. No stage after `top-eco` repairs setup, and a
+    setup round of `flow/scripts/eco_route.tcl` (10 ps margin) tried on a
+    copy changed nothing (RSZ-0062): the path holds a 125 ps wire from the
+    port strip into the spine. Its fix is not yet found;
   - `top-eco-hold` (6 hold buffers for -1.5 ps at FF), `top-eco-flops`,
     `top-report` and `top-abstract` had not ended at this commit, and the
     top was built on the engine's views before its setup round;
