@@ -117,8 +117,9 @@ present RTL and benches. `runs/runs.rst` lists the runs and
     split moved 53 registers to new leaves, and with them the port budgets'
     reference register. No stage after `top-eco` repairs setup, and a
     setup round of `flow/scripts/eco_route.tcl` (10 ps margin) tried on a
-    copy changed nothing (RSZ-0062): the path holds a 125 ps wire from the
-    port strip into the spine. Its fix is not yet found;
+    copy changed nothing (RSZ-0062): 125 ps of the path is the stage from
+    the strip's input buffer over a 36 fF wire into the spine. Its fix is
+    not yet found;
   - `top-eco-hold` (6 hold buffers for -1.5 ps at FF), `top-eco-flops`,
     `top-report` and `top-abstract` had not ended at this commit, and the
     top was built on the engine's views before its setup round;
