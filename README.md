@@ -82,7 +82,7 @@ present RTL and benches. `runs/runs.rst` lists the runs and
 | Clock-domain crossings | every crossing listed and synchronized at both levels; the top of the present RTL passes 9 of 9 on its global-route netlist (`runs/reports/ldpc_decoder_crossings_1dd5dfc.txt`) | engine base, decoder 22 | met |
 | Timing model of the top against flat timing (tolerance 45 ps) | 20 ports over, all at SS and the model optimistic, up to +68.0 ps (`scan_in[2]` hold); 22 on decoder 18, 37 on decoder 9 | `scripts/model_vs_flat.sh`, decoder 22 (`runs/reports/model_vs_flat_d22.txt`) | missed (Integration note, Timing model accuracy) |
 | Port budgets (445/500 ps streams, 5 ns APB) | `sdc` and `constrained` pass; port registers within 33.7 ps of the mean clock arrival at SS (bar 55.6; 34.2 ps in decoder 18) | engine 11, decoder 22 | met |
-| Engine inputs at the 300 ps that its views promise | setup -7.9 ps at SS in func mode, `scan_en` to `u_table.g_entry[29].stored[38]` SE through a BUFx10 with 61 loads; hold +7.0 ps (FF); the other corners and modes pass (engine 11: setup +7.3 ps) | `scripts/engine_inputs.sh`, engine base (`runs/reports/own_checks_engine_base_1dd5dfc.txt`) | missed (section Open) |
+| Engine inputs at the 300 ps that its views promise | engine base: setup -7.9 ps at SS in func mode, `scan_en` to `u_table.g_entry[29].stored[38]` SE through a BUFx10 with 61 loads (engine 11: +7.3 ps); after the setup round of 87912ef (one buffer up one size): setup +1.3 ps at SS, hold +6.9 ps at FF, every corner and mode passes | `scripts/engine_inputs.sh`, engine base (`runs/reports/own_checks_engine_base_1dd5dfc.txt`, `runs/reports/ldpc_engine_base_87912ef_setup_round.txt`) | met after the setup round, whose engine is not yet signed off |
 | Full scan, every chain shifts | engine 2 chains (2,361 and 2,360 flops), top 18 chains; SCAN PASS on the final netlists | `scripts/scan_shift_sim.sh`, engine base, decoder 22 | met |
 | No unknown control output after reset | RESET_X PASS on the RTL and on the final netlists | `scripts/reset_x_sim.sh`, engine 11, decoder 22 | met |
 | Flip commits within 7 cycles | 5 cycles, 5,221 flips | `scripts/commit_bound.sh` on the present RTL | met |
