@@ -542,7 +542,7 @@ the last column give the cause and the reports.
      - n/a
      - 0 (flow)
      - n/a
-     - clocks pass (54.5 ps at TT), electrical passes (304.7 ps at SS), slack fails; ``runs/reports/ldpc_decoder_base_4ab070c_post_eco_route.txt``
+     - clocks pass (54.5 ps at TT), electrical passes (304.7 ps at SS), slack fails; then ``top-eco-hold``: 6 hold buffers, 0 route violations, FF hold +4.8 ps (flow); ``top-eco-flops`` stops on setup -2.4 ps at SS (FLW-0989); ``runs/reports/ldpc_decoder_base_4ab070c_post_eco_route.txt``
 
    * - engine ``base``, ``engine-eco-route`` with the setup round (87912ef)
      - e1dc024; copy of the signed-off engine, in the checkout (8 threads)

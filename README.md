@@ -45,7 +45,9 @@ rows after the load and after each iteration as speculative unload reads
   setup -2.4 ps at SS on 4 endpoints from `pl_ready` into
   `u_collector.reserved`, hold -1.5 ps at FF on one scan path in
   `u_list_gen` (`runs/reports/ldpc_decoder_base_4ab070c_post_eco_route.txt`).
-  `top-eco-hold` was routing its 6 hold buffers at this commit.
+  `top-eco-hold` then added 6 hold buffers (0 route violations; FF hold
+  +4.8 ps on the flow's figures), and `top-eco-flops` stopped on its own
+  check at SS on the setup miss, as it is meant to.
 
 The top's figures in the table are those of decoder 22 on engine 11's
 views, which passed every check of sign-off but drc, a `tool:` row
@@ -120,9 +122,9 @@ present RTL and benches. `runs/runs.rst` lists the runs and
     copy changed nothing (RSZ-0062): 125 ps of the path is the stage from
     the strip's input buffer over a 36 fF wire into the spine. Its fix is
     not yet found;
-  - `top-eco-hold` (6 hold buffers for -1.5 ps at FF), `top-eco-flops`,
-    `top-report` and `top-abstract` had not ended at this commit, and the
-    top was built on the engine's views before its setup round;
+  - `top-eco-flops` stops on that miss (FLW-0989), so `top-report` and
+    `top-abstract` have not run; the top was built on the engine's views
+    before its setup round;
   - the top's sign-off, its own checks and the views;
   - `make signoff` from a clean checkout of this commit, whose key differs
     from the clean run's.
