@@ -33,8 +33,10 @@ rows after the load and after each iteration as speculative unload reads
   (87912ef). On this engine it resized one buffer of the `scan_en` tree, and
   routed with no violation after one repair pass; `scripts/engine_inputs.sh`
   then passes (setup +1.3 ps at SS, hold +6.9 ps at FF;
-  `runs/reports/ldpc_engine_base_87912ef_setup_round.txt`). The sign-off of
-  that engine had not ended at this commit (section Open).
+  `runs/reports/ldpc_engine_base_87912ef_setup_round.txt`). Its sign-off
+  with `--record` had not ended at this commit: 18 checks had passed, slack
+  among them (setup +4.6 ps at SS, hold +6.9 ps at FF), and none had failed
+  (`runs/reports/ldpc_engine_base_87912ef_signoff_partial.txt`).
 - **Top of the present RTL**: not signed off and not yet through sign-off.
   On the top after `top-eco`, sign-off's clocks check read 78.9 ps at TT
   against 60 on 48 register clock pins of two overloaded leaves, and
@@ -109,8 +111,9 @@ present RTL and benches. `runs/runs.rst` lists the runs and
 ## Open
 
 - The engine with the setup round (87912ef): its sign-off with `--record`
-  was running at this commit; `runs/signoff.csv` holds the figures of the
-  engine before the round, which differs from it by one resized buffer.
+  had not ended at this commit (18 checks passed, none failed);
+  `runs/signoff.csv` holds the figures of the engine before the round,
+  which differs from it by one resized buffer.
 - The top of the present RTL. `make signoff` on the clean clone of 1dd5dfc
   routed it with no violation and ended `top-eco` (18 cells to RVT); the
   stages after it ran one by one in that clone at 4ab070c. Open there:
