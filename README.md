@@ -124,7 +124,8 @@ present RTL and benches. `runs/runs.rst` lists the runs and
     setup round of `flow/scripts/eco_route.tcl` (10 ps margin) tried on a
     copy changed nothing (RSZ-0062): 125 ps of the path is the stage from
     the strip's input buffer over a 36 fF wire into the spine. Its fix is
-    not yet found;
+    not yet found (row `ldpc_decoder:slack:setup/func/SS` in
+    `signoff/pending`);
   - `top-eco-flops` stops on that miss (FLW-0989), so `top-report` and
     `top-abstract` have not run; the top was built on the engine's views
     before its setup round;
