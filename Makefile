@@ -254,17 +254,29 @@ top-eco-route: $(PLATFORM_STAMP)
 	$(call top_orfs,do-6_report do-gds)
 	$(call status,ldpc_decoder,after the routed ECO: $(TOP_RESULTS)/6_final.gds)
 
-# hold at the fast corner on a new extraction of the routed database: hold
-# buffers where a path has under ECO_ROUTE_HOLD_MARGIN (ps), then one
-# detailed route of their nets. The clock round moves launch registers to
-# an earlier leaf; in run decoder 19 that cost up to 10 ps of hold on paths
+# setup at the slow corner, then hold at the fast corner, on a new
+# extraction of the routed database. The setup round sizes the cells of
+# paths under ECO_ROUTE_SETUP_MARGIN (ps), timed on the extraction itself (up
+# to ECO_ROUTE_SETUP_SIZE_MOVES cells), before repair_design and
+# repair_timing; it stops after global routing. The clock round changes the
+# clock arrivals, and with them the port budgets' reference register: on the
+# clean run of 1dd5dfc after the clock round of 4ab070c, pl_ready into
+# u_collector.reserved[0][4] read -2.4 ps at SS. The hold round puts hold
+# buffers where a path has under ECO_ROUTE_HOLD_MARGIN (ps) and routes both
+# rounds' nets in detail. The clock round moves launch registers to an
+# earlier leaf; in run decoder 19 that cost up to 10 ps of hold on paths
 # into gen_column[2].u_bus_tap.row, and an sr_data path into u_framer, whose
 # cells were RVT already, read -0.4 ps at FF.
 ECO_HOLD_SPEF = build/ldpc_decoder/eco_spef/$(TOP_VARIANT)/hold
+ECO_ROUTE_SETUP_SIZE_MOVES ?= 20
 
 top-eco-hold: $(PLATFORM_STAMP)
 	signoff run signoff/ldpc_decoder.toml -D variant=$(TOP_VARIANT) -D abstract=$(TOP_ENGINE_ABSTRACT) \
 		-D engine_variant=$(ENGINE_VARIANT) --only parasitics --out $(ECO_HOLD_SPEF)
+	$(call top_orfs,run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_setup \
+		ECO_KIND=setup CORNERS=slow ECO_SPEF=$(CURDIR)/$(ECO_HOLD_SPEF)/parasitics/SS.spef ECO_DETAIL_ROUTE=0 \
+		ECO_SETUP_SIZE_MOVES=$(ECO_ROUTE_SETUP_SIZE_MOVES) \
+		$(call eco_route_args,$(ECO_ROUTE_SETUP_MARGIN),$(ECO_ROUTE_HOLD_MARGIN),$(ECO_ROUTE_SLEW_TARGET),$(ECO_ROUTE_CLOCK_SLEW_TARGET)))
 	$(call top_orfs,run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=6_0_eco_hold \
 		ECO_KIND=hold CORNERS=fast ECO_SPEF=$(CURDIR)/$(ECO_HOLD_SPEF)/parasitics/FF.spef ECO_DETAIL_ROUTE=1 \
 		$(call eco_route_args,$(ECO_ROUTE_SETUP_MARGIN),$(ECO_ROUTE_HOLD_MARGIN),$(ECO_ROUTE_SLEW_TARGET),$(ECO_ROUTE_CLOCK_SLEW_TARGET)))

@@ -381,3 +381,79 @@ proc ldpc_eco_violations {text} {
   }
   return [lsort $found]
 }
+
+# Setup round, sizes timed on the extraction. repair_timing times each move
+# on a new global-route estimate of the nets that the move touches; on the
+# top after the clock round of 4ab070c it found no move for a 2.4 ps miss at
+# SS (RSZ-0062) from pl_ready into u_collector, where the BUFx2 place8328,
+# one size up to BUFx4f, gives +20.4 ps on the same extraction. A resized
+# cell keeps its nets and their extracted parasitics, with its new pin
+# capacitances, so each trial here is timed on the extraction itself.
+# While the worst setup slack is under margin (ps), every combinational cell
+# of the worst path that is not dont_touch is tried at each other drive of
+# its family (same function and threshold, not in DONT_USE_CELLS, same
+# pins), and the trial that gives the path's endpoint the most slack without
+# lowering the worst slack of the level is kept; up to max_moves moves.
+# Returns the resized cells.
+proc ldpc_eco_setup_sizes {margin max_moves} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set dont_use [split $::env(DONT_USE_CELLS)]
+  set resized {}
+  for {set move 0} {$move < $max_moves} {incr move} {
+    set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    if {$worst >= $margin} break
+    set path_end [lindex [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack] 0]
+    # the endpoint is a register's or a port's pin, which no trial replaces
+    set endpoint_pin [get_property $path_end endpoint]
+    set endpoint [get_full_name $endpoint_pin]
+    set cells {}
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      if {$inst eq "NULL" || [$inst isDoNotTouch] || [[$inst getMaster] isBlock]} continue
+      lappend cells [$inst getName]
+    }
+    set best ""
+    foreach name $cells {
+      set inst [$block findInst $name]
+      set master [$inst getMaster]
+      set master_name [$master getName]
+      if {![regexp {^((?:BUF|INV|AND|OR|NAND|NOR|XOR|XNOR|AO|OA|AOI|OAI|MAJ)[0-9A-Z]*?)x[0-9p]+f?(_ASAP7_75t_[A-Z]+)$} \
+          $master_name -> family vt]} continue
+      set pins [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]
+      foreach lib_cell [get_lib_cells -quiet */${family}x*${vt}] {
+        set other_name [get_name $lib_cell]
+        if {$other_name eq $master_name} continue
+        if {![regexp "^${family}x\[0-9p\]+f?${vt}\$" $other_name]} continue
+        set barred 0
+        foreach pattern $dont_use {
+          if {[string match $pattern $other_name]} { set barred 1 }
+        }
+        if {$barred} continue
+        set other [$db findMaster $other_name]
+        if {$other eq "NULL" || [lsort [lmap mterm [$other getMTerms] {$mterm getName}]] ne $pins} continue
+        replace_cell [sta::find_instance $name] $other_name
+        set slack [get_property $endpoint_pin slack_max]
+        set level [sta::time_sta_ui [sta::worst_slack_cmd max]]
+        replace_cell [sta::find_instance $name] $master_name
+        if {$level < $worst} continue
+        if {$best eq "" || $slack > [lindex $best 0]} {
+          set best [list $slack $name $master_name $other_name]
+        }
+      }
+    }
+    if {$best eq ""} {
+      utl::info FLW 917 [format "%s (%.1f ps): no size of a cell of its path gains" $endpoint $worst]
+      break
+    }
+    lassign $best slack name from to
+    replace_cell [sta::find_instance $name] $to
+    lappend resized $name
+    utl::info FLW 918 [format "%s (%.1f ps): %s from %s to %s, %.1f ps" $endpoint $worst $name $from $to $slack]
+  }
+  utl::info FLW 919 [format "%d cells resized on the extraction; worst setup %.1f ps" \
+    [llength $resized] [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+  return $resized
+}

@@ -1,7 +1,8 @@
 # ECO on a routed level that adds, resizes, moves or rewires cells, one
 # corner a session (CORNERS names that one corner), on sign-off's extraction
 # of the database that it starts from (ECO_SPEF):
-#   setup  repairs setup and slew at the slow corner (repair_design, repair_timing)
+#   setup  repairs setup and slew at the slow corner (repair_design, repair_timing),
+#          after sizes timed on the extraction where ECO_SETUP_SIZE_MOVES is set
 #   hold   repairs hold at the fast corner (repair_timing -hold)
 #   slew   repairs input pins over ECO_SLEW_TARGET (ps) at the slow corner:
 #          a strip net's spine cell moves into its corridor's mouth, and
@@ -85,6 +86,11 @@ global_route -start_incremental
 
 switch $::env(ECO_KIND) {
   setup {
+    # sizes timed on the extraction first, where ECO_SETUP_SIZE_MOVES is set
+    # (the top's round: flow/scripts/eco_procs.tcl)
+    if {[info exists ::env(ECO_SETUP_SIZE_MOVES)]} {
+      ldpc_eco_setup_sizes $::env(ECO_SETUP_MARGIN) $::env(ECO_SETUP_SIZE_MOVES)
+    }
     repair_design
     repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100
   }
