@@ -25,15 +25,15 @@ ldpc_engine,bench_lanes,8
 ldpc_engine,bench_mean_six_cycles,274.26
 ldpc_engine,bench_sustained_end_ns,14884.1
 ldpc_engine,bench_sustained_start_ns,1417.8
-ldpc_engine,cell_area_um2,6718
+ldpc_engine,cell_area_um2,6718.08
 ldpc_engine,core_area_um2,16777.5
 ldpc_engine,die_area_um2,17915.9
 ldpc_engine,excepted_endpoints,0
 ldpc_engine,exceptions,2
-ldpc_engine,hold_slack_ns,0.007035
+ldpc_engine,hold_slack_ns,0.006894
 ldpc_engine,period_ns,1.111
-ldpc_engine,power_mw,36.5138
-ldpc_engine,setup_slack_ns,0.00512
+ldpc_engine,power_mw,36.5148
+ldpc_engine,setup_slack_ns,0.004635
 ldpc_engine,synth_cells,46684
 ldpc_engine,timed_endpoints,24667
-ldpc_engine,wire_length_um,261548
+ldpc_engine,wire_length_um,261532
