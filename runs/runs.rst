@@ -555,6 +555,28 @@ the last column give the cause and the reports.
      - n/a
      - ``runs/reports/ldpc_engine_base_87912ef_setup_round.txt``
 
+   * - engine ``base``, sign-off with ``--record`` (after the setup round of 87912ef)
+     - e1dc024; in the checkout (``-j 4``)
+     - SIGNOFF PASS, 28 checks; 18 figures recorded in ``runs/signoff.csv``
+     - +4.6 (SS)
+     - 0
+     - +6.9 (FF)
+     - n/a
+     - clean
+     - 54,342 cells, 58.5% final
+     - ``runs/reports/ldpc_engine_base_87912ef_record.txt``
+
+   * - decoder ``base``, ``top-eco-hold`` to ``top-abstract`` at 6196721, then sign-off with ``--record``
+     - e1dc024; the clean run's clone after ``top-eco-route`` at 4ab070c (12 threads), on engine ``base`` after its setup round; sign-off in the checkout (``-j 12``)
+     - setup round: 1 cell sized on the extraction (``place8328`` BUFx2 to BUFx12f, SS -2.4 to +28.7 ps); hold round: 6 hold buffers, detailed route 0 violations; ``top-eco-flops``: nothing to change; SIGNOFF OPEN, 28 checks passed, drc open on its ``tool:`` row alone (3,614 M4.W.3 markers, all on kit macro supply pins)
+     - +27.3 (SS, ``pl_ready``)
+     - 0
+     - +2.6 (SS), +4.8 (FF)
+     - n/a
+     - 0 (flow); drc ``tool:`` row
+     - 35,041 cells
+     - ``runs/reports/ldpc_decoder_base_6196721_eco_hold.txt``, ``runs/reports/ldpc_decoder_base_6196721_record.txt``, ``runs/reports/own_checks_base_6196721.txt``
+
 Figures of engines 6 to 9 and decoders 5 to 8 are with extracted parasitics and
 propagated clocks; the earlier rows are placement estimates. Report excerpts
 are in ``runs/reports/`` and the layout pictures in ``runs/pictures/``.
