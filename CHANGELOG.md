@@ -2,6 +2,22 @@
 
 ## Unreleased
 
+- `top-eco-hold` runs a setup round at SS before its hold round, on the
+  same new extraction (6196721). It sizes the combinational cells of the
+  worst path under 10 ps, each trial timed on the extraction itself
+  (`ldpc_eco_setup_sizes`), then runs `repair_design` and `repair_timing`.
+  The clock round's leaf split had moved the port budgets' reference
+  register and left `pl_ready` into `u_collector` at -2.4 ps at SS, for
+  which `repair_timing` found no move; one buffer sized up took it to
+  +27.3 ps at sign-off.
+- New layout of the present RTL at both levels: engine `base` (after the
+  setup round of 87912ef) SIGNOFF PASS with its figures recorded; decoder
+  `base` (stages at 4ab070c and 6196721) SIGNOFF OPEN, 28 checks passed,
+  open on the drc `tool:` row alone; every own check passes
+  (`runs/reports/ldpc_engine_base_87912ef_record.txt`,
+  `runs/reports/ldpc_decoder_base_6196721_record.txt`,
+  `runs/reports/own_checks_base_6196721.txt`). The pending row of the top's
+  setup miss is gone.
 - `engine-eco-route` runs a setup round at SS on the flow's constraints
   (300 ps at each data input) between its slew and clock rounds. The
   engine of the present RTL met sign-off (SIGNOFF PASS, 28 checks, figures

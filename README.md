@@ -15,45 +15,54 @@ hardened engine.
 
 ![ldpc_decoder routed](runs/pictures/ldpc_decoder_small.png)
 
-The block is **not signed off**. Since e1dc024 the engine reads the five
-rows after the load and after each iteration as speculative unload reads
-(Specification, Decision memory and convergence), so the layouts of release
-1.1 (run engine 11 and run decoder 22, RTL of afcab35) are not of this RTL.
+Both levels now carry the present RTL (since e1dc024 the engine reads the
+five rows after the load and after each iteration as speculative unload
+reads; Specification, Decision memory and convergence). The engine is
+**signed off**; the top is **not signed off**: it passes 28 checks of
+sign-off and is open on drc alone, whose row in `signoff/pending` starts
+with `tool:` (section Open), with `scripts/check_drc_macro_pins.py`
+standing in. The figures below are of this layout, recorded at ee8d764
+(engine) and 7459235 (top), unless a row names another run.
 
-- **Engine of the present RTL** (run engine `base`, built by `make signoff`
-  on a clean clone of 1dd5dfc): **SIGNOFF PASS**, 28 checks passed, its
-  figures recorded in `runs/signoff.csv`
-  (`runs/reports/ldpc_engine_base_1dd5dfc_record.txt`). Of the own checks,
-  scan shift, the commit bound and the layout targets pass on it, but
-  `scripts/engine_inputs.sh` fails: with the 300 ps input slew that the
-  engine's views promise, `scan_en` into the code table's scan enables reads
-  -7.9 ps of setup at SS in func mode
-  (`runs/reports/own_checks_engine_base_1dd5dfc.txt`). `engine-eco-route`
-  now has a setup round on the flow's constraints, which carry that slew
-  (87912ef). On this engine it resized one buffer of the `scan_en` tree, and
-  routed with no violation after one repair pass; `scripts/engine_inputs.sh`
-  then passes (setup +1.3 ps at SS, hold +6.9 ps at FF;
-  `runs/reports/ldpc_engine_base_87912ef_setup_round.txt`). Its sign-off
-  with `--record` had not ended at this commit: 18 checks had passed, slack
-  among them (setup +4.6 ps at SS, hold +6.9 ps at FF), and none had failed
-  (`runs/reports/ldpc_engine_base_87912ef_signoff_partial.txt`).
-- **Top of the present RTL**: not signed off and not yet through sign-off.
-  On the top after `top-eco`, sign-off's clocks check read 78.9 ps at TT
-  against 60 on 48 register clock pins of two overloaded leaves, and
-  electrical 4 pins over 320 ps at SS
-  (`runs/reports/ldpc_decoder_base_1dd5dfc_pre_eco_route.txt`). After
-  `top-eco-route` at 4ab070c, whose clock round split those leaves, clocks
-  (54.5 ps at TT) and electrical (304.7 ps at SS) pass, and slack fails:
-  setup -2.4 ps at SS on 4 endpoints from `pl_ready` into
-  `u_collector.reserved`, hold -1.5 ps at FF on one scan path in
-  `u_list_gen` (`runs/reports/ldpc_decoder_base_4ab070c_post_eco_route.txt`).
-  `top-eco-hold` then added 6 hold buffers (0 route violations; FF hold
-  +4.8 ps on the flow's figures), and `top-eco-flops` stopped on its own
-  check at SS on the setup miss, as it is meant to.
+- **Engine** (run engine `base`): the clean run of 1dd5dfc (`make
+  signoff` on a clean clone, key abc0c33e495d41cc), then `make
+  engine-eco-route` and `make engine-abstract` at 87912ef on its result,
+  whose setup round resized one buffer of the `scan_en` tree.
+  `signoff run signoff/ldpc_engine.toml -j 4 -D variant=base --record`:
+  **SIGNOFF PASS**, 28 checks passed, setup +4.6 ps at SS, hold +6.9 ps at
+  FF, 36.51 mW (`runs/reports/ldpc_engine_base_87912ef_record.txt`).
+- **Top** (run decoder `base`): the same clean run through `top-eco`, then
+  `top-eco-route` at 4ab070c (its clock round split two overloaded leaves),
+  then `top-eco-hold`, `top-eco-flops`, `top-report` and `top-abstract` at
+  6196721, over the engine above. `top-eco-hold`'s new setup round sized
+  one buffer on the extraction (`place8328`, BUFx2 to BUFx12f), which took
+  the `pl_ready` paths from -2.4 to +27.3 ps at SS; its hold round added 6
+  hold buffers and routed with no violation
+  (`runs/reports/ldpc_decoder_base_6196721_eco_hold.txt`).
+  `signoff run signoff/ldpc_decoder.toml -j 12 -D variant=base -D
+  abstract=build/ldpc_engine/abstract -D engine_variant=base --record`:
+  **SIGNOFF OPEN**, 28 checks passed; open: drc, on the same 3,614 M4.W.3
+  markers as decoder 22, all on via pads over the kit macros' supply pins
+  inside the engines. Slack passes at every mode and corner (setup +27.3 ps
+  at SS, hold +2.6 ps at SS and +4.8 ps at FF), as do electrical (304.7 ps
+  at SS), clocks (54.5 ps at TT) and levels
+  (`runs/reports/ldpc_decoder_base_6196721_record.txt`).
+- **Own checks** of `scripts/signoff_all.sh` on both levels pass: engine
+  inputs at 300 ps, scan shift at both levels, four-state reset on the
+  final netlists, the commit bound, the engine's feed points, the drc
+  stand-in, flat timing and the block and layout targets
+  (`runs/reports/own_checks_base_6196721.txt`). The timing model check
+  (`scripts/model_vs_flat.sh`) fails, as it did on decoder 22, now on 103
+  port bits (section Open).
+- `make views` wrote the hand-off views of both levels from these results
+  (`runs/reports/views_manifest_base_6196721.txt`). Pictures:
+  `runs/pictures/ldpc_engine_87912ef_final.png`,
+  `runs/pictures/ldpc_decoder_6196721_final.png`.
 
-The top's figures in the table are those of decoder 22 on engine 11's
-views, which passed every check of sign-off but drc, a `tool:` row
-(`signoff/pending`; `scripts/check_drc_macro_pins.py` stands in).
+This layout was not built by one `make signoff` from a clean checkout: the
+stages after `top-eco`, and the engine's second `engine-eco-route`, ran
+one at a time as the flow changed (4ab070c, 87912ef, 6196721). A clean
+`make signoff` at this commit has not been run.
 
 `make signoff` builds both levels from a clean checkout and signs them off
 (section Use). Each stage leaves a stamp of its inputs' content
@@ -64,92 +73,80 @@ are the detailed routes of the top's ECO stages.
 
 ## Targets
 
-Rows that name engine `base` are from the clean run of 1dd5dfc, on the
-present RTL (`signoff run signoff/ldpc_engine.toml -j 3 -D variant=base
---record`, SIGNOFF PASS, 28 checks passed;
-`runs/reports/ldpc_engine_base_1dd5dfc_record.txt`), and its own checks in
-`runs/reports/own_checks_engine_base_1dd5dfc.txt`.
-Rows that name engine 11 or a decoder are of the RTL of afcab35, before the
-speculative unload: engine 11 was SIGNOFF PASS (`--release` passed too), and
-decoder 22, on engine 11's views, SIGNOFF OPEN with 28 checks passed and only
-the drc `tool:` row open (`runs/reports/ldpc_decoder_d22_signoff.txt`,
-`runs/reports/own_checks_d22.txt`). Rows that name the bench are of the
-present RTL and benches. `runs/runs.rst` lists the runs and
+Rows that name engine `base` or decoder `base` are of the present layout
+(section above): engine `base` after the setup round of 87912ef, SIGNOFF
+PASS (`runs/reports/ldpc_engine_base_87912ef_record.txt`); decoder `base`
+after the stages at 6196721, SIGNOFF OPEN with 28 checks passed and only
+the drc `tool:` row open (`runs/reports/ldpc_decoder_base_6196721_record.txt`);
+the own checks of both in `runs/reports/own_checks_base_6196721.txt`. Rows
+that name engine 11 or a decoder with a number are of the RTL of afcab35,
+before the speculative unload (release 1.1). Rows that name the bench are
+of the present RTL and benches. `runs/runs.rst` lists the runs and
 `runs/signoff.csv` holds the recorded figures.
 
 | Target | Measured | Run | State |
 | --- | --- | --- | --- |
-| Core clock 900 MHz at SS 0.63 V 100 C | engine setup +5.1 ps (SS, `score_s[149]`), hold +7.0 ps (FF) at every corner and mode; top setup +22.0 ps (SS), hold +4.2 ps (FF; TT +9.8 ps) | engine base, decoder 22 | met |
-| APB 100 MHz | met at every corner | decoder 22 | met |
-| Scan shift 100 MHz | engine met; top scan_shift setup +650.0 ps, hold +4.2 ps | engine 11, decoder 22 | met |
-| Uncertainty 35/8 ps, OCV 5%, macros 10% | `sdc` check passes at both levels | engine base, decoder 22 | met |
-| Clock-domain crossings | every crossing listed and synchronized at both levels; the top of the present RTL passes 9 of 9 on its global-route netlist (`runs/reports/ldpc_decoder_crossings_1dd5dfc.txt`) | engine base, decoder 22 | met |
-| Timing model of the top against flat timing (tolerance 45 ps) | 20 ports over, all at SS and the model optimistic, up to +68.0 ps (`scan_in[2]` hold); 22 on decoder 18, 37 on decoder 9 | `scripts/model_vs_flat.sh`, decoder 22 (`runs/reports/model_vs_flat_d22.txt`) | missed (Integration note, Timing model accuracy) |
-| Port budgets (445/500 ps streams, 5 ns APB) | `sdc` and `constrained` pass; port registers within 33.7 ps of the mean clock arrival at SS (bar 55.6; 34.2 ps in decoder 18) | engine 11, decoder 22 | met |
-| Engine inputs at the 300 ps that its views promise | engine base: setup -7.9 ps at SS in func mode, `scan_en` to `u_table.g_entry[29].stored[38]` SE through a BUFx10 with 61 loads (engine 11: +7.3 ps); after the setup round of 87912ef (one buffer up one size): setup +1.3 ps at SS, hold +6.9 ps at FF, every corner and mode passes | `scripts/engine_inputs.sh`, engine base (`runs/reports/own_checks_engine_base_1dd5dfc.txt`, `runs/reports/ldpc_engine_base_87912ef_setup_round.txt`) | met after the setup round, whose engine is not yet signed off |
-| Full scan, every chain shifts | engine 2 chains (2,361 and 2,360 flops), top 18 chains; SCAN PASS on the final netlists | `scripts/scan_shift_sim.sh`, engine base, decoder 22 | met |
-| No unknown control output after reset | RESET_X PASS on the RTL and on the final netlists | `scripts/reset_x_sim.sh`, engine 11, decoder 22 | met |
+| Core clock 900 MHz at SS 0.63 V 100 C | engine setup +4.6 ps (SS, `score_s[149]`), hold +6.9 ps (FF) at every corner and mode; top setup +27.3 ps (SS, `pl_ready` into `u_collector`), hold +2.6 ps (SS), +4.8 ps (FF), +8.5 ps (TT) | engine base, decoder base | met |
+| APB 100 MHz | met at every corner | decoder base | met |
+| Scan shift 100 MHz | engine met; top scan_shift setup +627.9 ps, hold +2.6 ps | engine base, decoder base | met |
+| Uncertainty 35/8 ps, OCV 5%, macros 10% | `sdc` check passes at both levels | engine base, decoder base | met |
+| Clock-domain crossings | every crossing listed and synchronized; `crossings` passes at both levels (top 9 of 9) | engine base, decoder base | met |
+| Timing model of the top against flat timing (tolerance 45 ps) | MODEL_FLAT FAIL: 103 port bits over, all at SS but 6 (scan_out hold at FF); the model optimistic up to +81.2 ps (`scan_out` hold at SS), +53.3 ps on `pl_data` hold and +55.2 ps on `sr_valid` setup, and pessimistic up to -82.4 ps (`scan_out` setup); decoder 22 had 20 over, up to +68.0 ps | `scripts/model_vs_flat.sh`, decoder base (`runs/reports/model_vs_flat_base_6196721.txt`) | missed (Integration note, Timing model accuracy) |
+| Port budgets (445/500 ps streams, 5 ns APB) | `sdc` and `constrained` pass; port registers within 50.0 ps of the mean clock arrival at SS (bar 55.6; 33.7 ps in decoder 22) | engine base, decoder base | met |
+| Engine inputs at the 300 ps that its views promise | setup +1.3 ps at SS, hold +6.9 ps at FF, every corner and mode passes (before the setup round of 87912ef: -7.9 ps at SS, `scan_en` into the code table's SE pins) | `scripts/engine_inputs.sh`, engine base | met |
+| Full scan, every chain shifts | engine 2 chains (2,361 and 2,360 flops), top 18 chains; SCAN PASS on the final netlists | `scripts/scan_shift_sim.sh`, engine base, decoder base | met |
+| No unknown control output after reset | RESET_X PASS on the RTL and on the final netlists (542 cycles) | `scripts/reset_x_sim.sh`, decoder base | met |
 | Flip commits within 7 cycles | 5 cycles, 5,221 flips | `scripts/commit_bound.sh` on the present RTL | met |
-| Flat timing of the top with eight engines | setup +7.3 ps (inside the engines), hold +12.2 ps (slow) and +4.2 ps (fast), both modes; top registers 7.8 ps after the engines' mean arrival at slow (525.0 against 517.2 ps) | `scripts/flat_timing.sh`, engine 11, decoder 22 | met |
-| Block 2:1 | 584.28 x 292.14 um | decoder 22 | met |
-| Die area at most 18,000 um2 (engine) and 173,500 um2 (top) | 17,916 um2 and 170,692 um2 (`goals` passes) | engine base, decoder 22 | met |
-| Streams north, APB and clocks south, on M7 | pin order and sides checked on the final top | `scripts/check_layout_targets.py`, decoder 22 | met |
-| Engine utilization 53%, aspect 1:1 to 1:1.6 | 58.2% final (56.6% in engine 11); 138.24 x 129.6 um (1:1.07) | engine base | met |
-| Channels at most 12 um | 10.368 um | decoder 22 | met |
-| Engines M1 to M6, top to M7, M8 and M9 power | engine DRC clean on the sampled windows; top 3,614 M4.W.3 markers and no other judged rule, all on via pads over the kit macros' supply pins inside the engines | engine 11, decoder 22, `scripts/check_drc_macro_pins.py` | top open (`tool:` row) |
-| SLVT at most 32% | 0% at both levels | engine 11, decoder 22 | met |
-| Static IR drop 1.5% per level, 3% per rail | engine 1.27% VDD, 1.28% VSS (engine base); top 0.65% VDD, 0.87% VSS and split drop 1.92% VDD and 2.15% VSS (decoder 22 on engine 11) | engine base, decoder 22, `scripts/check_block_targets.py` | met |
-| 40 macros, no fakeram_256x128 | 8 engines x (4 + 1) | `scripts/check_block_targets.py`, engine 11, decoder 22 | met |
+| Flat timing of the top with eight engines | setup +4.6 ps (inside the engines), hold +2.6 ps (slow) and +4.8 ps (fast), both modes; top registers 10.3 ps after the engines' mean arrival at slow (546.9 against 536.6 ps) | `scripts/flat_timing.sh`, engine base, decoder base | met |
+| Block 2:1 | 584.28 x 292.14 um | decoder base | met |
+| Die area at most 18,000 um2 (engine) and 173,500 um2 (top) | 17,916 um2 and 170,692 um2 (`goals` passes) | engine base, decoder base | met |
+| Streams north, APB and clocks south, on M7 | pin order and sides checked on the final top | `scripts/check_layout_targets.py`, decoder base | met |
+| Engine utilization 53%, aspect 1:1 to 1:1.6 | 58.5% final; 138.24 x 129.6 um (1:1.07) | engine base | met |
+| Channels at most 12 um | 10.368 um | decoder base | met |
+| Engines M1 to M6, top to M7, M8 and M9 power | engine drc passes on the sampled windows; top 3,614 M4.W.3 markers and no other judged rule, all on via pads over the kit macros' supply pins inside the engines | engine base, decoder base, `scripts/check_drc_macro_pins.py` | top open (`tool:` row) |
+| SLVT at most 32% | 0% at both levels | engine base, decoder base | met |
+| Static IR drop 1.5% per level, 3% per rail | engine 1.27% VDD, 1.28% VSS; top 0.66% VDD, 0.88% VSS; split drop 1.93% VDD, 2.16% VSS | engine base, decoder base, `scripts/check_block_targets.py` | met |
+| 40 macros, no fakeram_256x128 | 8 engines x (4 + 1) | `scripts/check_block_targets.py`, engine base, decoder base | met |
 | One codeword every 256 cycles (six iterations or fewer) | 256.00 cycles; late-stop test: 2,048 cycles for eight codewords behind one whose last flip is in iteration 6, row 255, and no `sr_ready` low cycle (`runs/reports/late_stop_e1dc024.txt`) | bench workload, cap,late_stop | met |
 | 2,048 cycles an iteration over the lanes | 256 x 8 = 2,048 | bench workload | met |
-| Mean of six iterations | 274.3 cycles a codeword | bench mean_six | known limitation of in-order return |
-| Cells: 24,000 an engine, 15,000 at the top, 207,000 in all | engine 46,684 synthesized (engine base; 44,373 in engine 11), 51,859 final; top 35,585 final; 450,457 in all (without taps, fill and decap), the final counts of engine 11 and decoder 22 | engine base, engine 11, decoder 22 | over the plan; `size` passes at both levels. The block is built at 8 lanes, since at 4 an iteration takes 512 cycles and a six-iteration codeword comes every 448 cycles instead of 256; the 4-lane count is an estimate and was not built (Specification, Floorplan) |
-| Testbench, gate-level runs | engine 15 of 15 bench items and gatesim 24 of 24 (engine base); top 16 of 16 bench items and gatesim 24 of 24 (decoder 22) | engine base, decoder 22 | met |
-| Coverage | lines and branches 100% at both levels | bench of ef51068 (`signoff --only ...,coverage`) | met |
-| Mutants | top 30 of 30, control 20 of 20 (benches of 7cf8d65); engine 28 of 30, control 19 of 20 with both benches and 15 of 20 by the block bench alone (benches of ef51068, release bar 14) | `signoff --only ...,mutants` on the present RTL | met at both levels |
+| Mean of six iterations | 274.26 cycles a codeword | bench mean_six | known limitation of in-order return |
+| Cells: 24,000 an engine, 15,000 at the top, 207,000 in all | engine 46,684 synthesized, 54,342 final; top 35,041 final; 469,777 in all (without taps, fill and decap) | engine base, decoder base | over the plan; `size` passes at both levels. The block is built at 8 lanes, since at 4 an iteration takes 512 cycles and a six-iteration codeword comes every 448 cycles instead of 256; the 4-lane count is an estimate and was not built (Specification, Floorplan) |
+| Testbench, gate-level runs | engine 15 of 15 bench items and gatesim 24 of 24; top 16 of 16 bench items and gatesim 24 of 24 | engine base, decoder base | met |
+| Coverage | lines and branches 100% at both levels (engine 283 lines, 114 branches; top 710 lines, 281 branches) | engine base, decoder base | met |
+| Mutants | top 30 of 30, control 20 of 20; engine 28 of 30, control 19 of 20 (release bar 14) | engine base, decoder base | met at both levels |
 
 ## Open
 
-- The engine with the setup round (87912ef): its sign-off with `--record`
-  had not ended at this commit (18 checks passed, none failed);
-  `runs/signoff.csv` holds the figures of the engine before the round,
-  which differs from it by one resized buffer.
-- The top of the present RTL. `make signoff` on the clean clone of 1dd5dfc
-  routed it with no violation and ended `top-eco` (18 cells to RVT); the
-  stages after it ran one by one in that clone at 4ab070c. Open there:
-  - setup at SS, -2.4 ps on 4 endpoints from `pl_ready` into
-    `u_collector.reserved` after `top-eco-route` (+6.6 ps before it). The
-    split moved 53 registers to new leaves, and with them the port budgets'
-    reference register. No stage after `top-eco` repairs setup, and a
-    setup round of `flow/scripts/eco_route.tcl` (10 ps margin) tried on a
-    copy changed nothing (RSZ-0062): 125 ps of the path is the stage from
-    the strip's input buffer over a 36 fF wire into the spine. Its fix is
-    not yet found (row `ldpc_decoder:slack:setup/func/SS` in
-    `signoff/pending`);
-  - `top-eco-flops` stops on that miss (FLW-0989), so `top-report` and
-    `top-abstract` have not run; the top was built on the engine's views
-    before its setup round;
-  - the top's sign-off, its own checks and the views;
-  - `make signoff` from a clean checkout of this commit, whose key differs
-    from the clean run's.
-- The engine's own bench does not reach the speculative unload (its cases
-  do not converge in rows 251 to 255); the block bench's late-stop test
-  does (Verification, Engine testbench).
 - The top's drc on the via pads over the kit macros' M4 supply pins inside
   the engines, which the sign-off's deck leaves out only at the engine's own
   level: a `tool:` row in `signoff/pending`, with
-  `scripts/check_drc_macro_pins.py` standing in (it passed on decoder 22 and
-  engine 11, 3,614 M4.W.3 markers, all on such pins, and no other judged
-  rule). The row was last tried with signoff 1.6d on decoder 22; it was not
-  tried again at this commit, since the top of this RTL has not reached
-  sign-off.
-- The top's timing views (decoder 22) give a maximum clock tree path below
-  the minimum at TT and FF (at FF 206.8 against 259.0 ps for `clk`), which
-  no register's arrival bears out, and `scripts/model_vs_flat.sh` finds 20
-  ports where the model is optimistic at SS by more than 45 ps, up to 68.0
-  ps (Integration note, Timing model accuracy).
+  `scripts/check_drc_macro_pins.py` standing in. Tried again on decoder
+  `base` (signoff 1.6d, the full run above): the same 3,614 M4.W.3 markers
+  as on decoder 22, all on such pins (3,472 fakeram_256x64, 142
+  fakeregfile_64x64), and no other judged rule. So the top is SIGNOFF OPEN,
+  not SIGNOFF PASS.
+- `make signoff` from a clean checkout of this commit. The present layout
+  comes from the clean run of 1dd5dfc with its later stages run one at a
+  time at 4ab070c, 87912ef and 6196721 (section above). A clean run takes
+  about 9 hours, longer than a working session.
+- The Integration note still gives the figures of release 1.1 (decoder 22
+  on engine 11's views); it has not been redone for decoder `base`.
+- The engine's own bench does not reach the speculative unload (its cases
+  do not converge in rows 251 to 255); the block bench's late-stop test
+  does (Verification, Engine testbench).
+- The top's timing views give a maximum clock tree path below the minimum
+  at FF (decoder `base`: 220.8 against 276.0 ps for `clk`; decoder 22:
+  206.8 against 259.0 ps), which no register's arrival bears out
+  (Integration note, Timing model accuracy). At SS the views give 260.8
+  ps as the minimum for `clk`, where no register of the flat top arrives
+  before 486.7 ps (`scripts/flat_timing.sh`). `scripts/model_vs_flat.sh`
+  fails on decoder `base` with 103 port bits over its 45 ps tolerance
+  (20 on decoder 22), the model optimistic up to +81.2 ps
+  (`runs/reports/model_vs_flat_base_6196721.txt`). The cause of the
+  growth since decoder 22 has not been traced.
 - Each detailed route of an ECO works over the whole die, however few nets
-  change: about an hour a pass at 12 threads at the top; at the engine,
+  change: up to about an hour a pass at 12 threads at the top (the hold
+  round at 6196721: 18 min 54 s for 32 nets); at the engine,
   the setup round's two nets took 65 min to pass 0 at 8 threads beside
   other jobs, with 406 violations after its first iteration. A pin without
   access point (DRT-1231) starts the route again; it did so twice at the
