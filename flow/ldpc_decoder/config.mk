@@ -89,6 +89,18 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export LDPC_SDC = $(PROJECT_DIR)/flow/sdc/ldpc_decoder_flow.sdc
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# The tree's nets keep the default routing rule (-apply_ndr none). The tree
+# builder's own default gives the upper levels a double-spacing rule: on the
+# top that is 248 clock nets, 128 of them of the 64 gated trees of
+# u_apb_regs in the middle of the spine, where the clock layers (M4 to M7)
+# also carry the strip and long port nets. There the router's repair after
+# the first global route stops with GRT-0183 (heap underflow during 3D maze
+# routing) on such a net, clknet_0_u_apb_regs.gen_entry[3].shift_clk, in
+# the clean run of 44e4c85. The same tree without the rule routed globally
+# in 4 extra iterations (39 s, against 128 iterations and 20 minutes) and in
+# detail with no violation. CTS_ARGS replaces the arguments that the flow
+# would give, so they stand here too.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list "$(CTS_BUF_LIST)" -apply_ndr none
 # each engine clock pin on a leaf buffer of its own (flow/scripts/cts_post.tcl)
 export LDPC_OWN_CLOCK_BUFFER_MASTERS = ldpc_engine
 # clock buffers more than 10 um from their sinks' box go back to them
