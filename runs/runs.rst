@@ -577,6 +577,28 @@ the last column give the cause and the reports.
      - 35,041 cells
      - ``runs/reports/ldpc_decoder_base_6196721_eco_hold.txt``, ``runs/reports/ldpc_decoder_base_6196721_record.txt``, ``runs/reports/own_checks_base_6196721.txt``
 
+   * - engine and decoder ``base``, ``make signoff``
+     - e1dc024; 44e4c85, clean clone, empty HOME, 8 and 12 threads
+     - engine: every stage (2 h 38 min; ``engine-eco-route``'s setup round resized one buffer, as at 87912ef); top: ``top-synth`` to ``top-cts`` ended, then ``top-route`` stopped in the repair after the first global route with GRT-0183 (heap underflow during 3D maze routing) on ``clknet_0_u_apb_regs.gen_entry[3].shift_clk``, a net with the tree builder's double-spacing rule; the first global route had taken 128 extra iterations (20 min)
+     - n/a
+     - n/a
+     - n/a
+     - 0 after the first global route
+     - not routed
+     - n/a
+     - ``runs/reports/ldpc_decoder_44e4c85_clean_run_grt.txt``
+
+   * - decoder ``base`` of cd6efaf (``-apply_ndr none``), ``top-cts`` to ``top-abstract``, then sign-off probes
+     - e1dc024; copy of the clean run of 44e4c85 after ``top-place``, stages run one at a time (12 threads, about 70 min from ``top-cts``); probes in the copy
+     - tree: the same FLW lines as with the rules; first global route: 4 extra iterations (39 s); ``top-route`` detailed route 0 violations (12 min 34 s); ``top-eco``: 39 cells to RVT; ``top-eco-route``: 3 strip cells moved, one leaf split into two copies, 0 violations; ``top-eco-hold``: setup round nothing to size, 5 hold cells, 0 violations; ``top-eco-flops``: nothing to change. Probes: clocks, electrical, slack, placement, structure, equiv, crossings, grid, macros, constrained, exceptions, sdc, routing and lvs pass; power and ir ERROR (no engine sign-off report in the copy); drc, function checks and record not run
+     - +52.1 (SS, sign-off probe: ``u_collector.u_payload_gate`` enable)
+     - 0
+     - +6.3 (SS), +3.3 (FF)
+     - 0
+     - 0 (flow); drc not run
+     - n/a
+     - ``runs/reports/ldpc_decoder_cd6efaf_stages.txt``, ``runs/reports/ldpc_decoder_cd6efaf_probe.txt``; full sign-off, own checks and views not run
+
 Figures of engines 6 to 9 and decoders 5 to 8 are with extracted parasitics and
 propagated clocks; the earlier rows are placement estimates. Report excerpts
 are in ``runs/reports/`` and the layout pictures in ``runs/pictures/``.

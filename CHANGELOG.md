@@ -2,6 +2,20 @@
 
 ## Unreleased
 
+- The top's clock tree is built with `-apply_ndr none` (cd6efaf,
+  `flow/ldpc_decoder/config.mk`). A clean `make signoff` of 44e4c85
+  stopped in `top-route`: with the tree builder's default double-spacing
+  rule on 248 of the top's clock nets, the repair after the first global
+  route ended with GRT-0183 (heap underflow during 3D maze routing) on
+  `clknet_0_u_apb_regs.gen_entry[3].shift_clk`
+  (`runs/reports/ldpc_decoder_44e4c85_clean_run_grt.txt`). On the same
+  placement, the tree without the rule took 39 s in the first global
+  route (against 20 minutes), and `top-route` ended with no violation.
+  The top's later stages ran to `top-abstract`, and sign-off probes of the
+  result passed clocks, electrical and slack (setup +52.1 ps at SS, hold
+  +3.3 ps at FF) and eleven layout checks; it has not had its full
+  sign-off (`runs/reports/ldpc_decoder_cd6efaf_stages.txt`,
+  `runs/reports/ldpc_decoder_cd6efaf_probe.txt`).
 - `top-eco-hold` runs a setup round at SS before its hold round, on the
   same new extraction (6196721). It sizes the combinational cells of the
   worst path under 10 ps, each trial timed on the extraction itself

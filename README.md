@@ -61,15 +61,41 @@ standing in. The figures below are of this layout, recorded at ee8d764
 
 This layout was not built by one `make signoff` from a clean checkout: the
 stages after `top-eco`, and the engine's second `engine-eco-route`, ran
-one at a time as the flow changed (4ab070c, 87912ef, 6196721). A clean
-`make signoff` at this commit has not been run.
+one at a time as the flow changed (4ab070c, 87912ef, 6196721). Its top's
+clock tree carries the tree builder's default double-spacing rule on its
+upper levels, which the flow no longer gives (below).
+
+A clean `make signoff` of 44e4c85 built the engine and stopped in
+`top-route`: the repair after the first global route ended with GRT-0183
+(heap underflow during 3D maze routing) on a root net of the APB
+registers' gated clock trees, which carried that rule
+(`runs/reports/ldpc_decoder_44e4c85_clean_run_grt.txt`). Since cd6efaf the
+top's tree is built with `-apply_ndr none` (`flow/ldpc_decoder/config.mk`).
+On that clean run's engine, synthesis and placement, whose inputs cd6efaf
+leaves unchanged, the top's stages of cd6efaf from `top-cts` to
+`top-abstract` ran one at a time and routed with no violation; they took
+about 70 minutes at 12 threads, after 2 h 38 min for the engine's stages
+(`runs/reports/ldpc_decoder_cd6efaf_stages.txt`, picture
+`runs/pictures/ldpc_decoder_cd6efaf_final.png`). A sign-off probe of that
+top (`--only clocks,electrical,slack`, `-j 4`) passed all three: setup
++52.1 ps at SS, hold +6.3 ps at SS and +3.3 ps at FF, clock slew 49.5 ps
+at TT, port skew 25.6 ps against 55.6, worst slew 310.7 ps at SS. A
+second probe passed placement, structure, equiv, crossings, grid, macros,
+constrained, exceptions, sdc, routing and lvs; power and ir stopped with
+ERROR, since they read the engine's sign-off report, which that copy had
+not made (`runs/reports/ldpc_decoder_cd6efaf_probe.txt`). drc, the
+function checks and the record were not run. Its full sign-off, own
+checks and views have not been run, so the figures above and in
+`runs/signoff.csv` stay those of decoder `base`, and no `make signoff` of
+the present commit has ended.
 
 `make signoff` builds both levels from a clean checkout and signs them off
 (section Use). Each stage leaves a stamp of its inputs' content
 (`flow/scripts/run_stages.sh`), so that the command, run again on the same
-checkout, goes on at the stage where it stopped. A clean run takes about 9
-hours on this machine, longer than a working session; about three of them
-are the detailed routes of the top's ECO stages.
+checkout, goes on at the stage where it stopped. The stages took about 4
+hours on this machine (section Open), and the sign-off of both levels,
+the own checks and the views come after them, so a clean run is longer
+than a working session.
 
 ## Targets
 
@@ -125,10 +151,15 @@ of the present RTL and benches. `runs/runs.rst` lists the runs and
   as on decoder 22, all on such pins (3,472 fakeram_256x64, 142
   fakeregfile_64x64), and no other judged rule. So the top is SIGNOFF OPEN,
   not SIGNOFF PASS.
-- `make signoff` from a clean checkout of this commit. The present layout
-  comes from the clean run of 1dd5dfc with its later stages run one at a
-  time at 4ab070c, 87912ef and 6196721 (section above). A clean run takes
-  about 9 hours, longer than a working session.
+- `make signoff` from a clean checkout of this commit has not ended. The
+  clean run of 44e4c85 stopped in `top-route` on GRT-0183, which cd6efaf
+  mends; the top's stages of cd6efaf then ran one at a time on that run's
+  placement, not as one `make signoff`, and their top has had a sign-off
+  probe only (section above). Its full sign-off at both levels, the own
+  checks and the views are open. The figures of record are still decoder
+  `base`'s, whose top was built with the tree builder's default rules. The
+  stages of a clean run took about 4 hours here (engine 2 h 38 min, top
+  about 1 h 15 min), and sign-off of both levels comes after them.
 - The Integration note still gives the figures of release 1.1 (decoder 22
   on engine 11's views); it has not been redone for decoder `base`.
 - The engine's own bench does not reach the speculative unload (its cases
