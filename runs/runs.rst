@@ -597,7 +597,7 @@ the last column give the cause and the reports.
      - 0
      - 0 (flow); drc not run
      - n/a
-     - ``runs/reports/ldpc_decoder_cd6efaf_stages.txt``, ``runs/reports/ldpc_decoder_cd6efaf_probe.txt``; full sign-off, own checks and views not run
+     - ``runs/reports/ldpc_decoder_cd6efaf_stages.txt``, ``runs/reports/ldpc_decoder_cd6efaf_probe.txt``; slack, area, wire-length and endpoint figures recorded in ``runs/signoff.csv`` (``--only`` with ``--record``), power not; full sign-off, own checks and views not run
 
 Figures of engines 6 to 9 and decoders 5 to 8 are with extracted parasitics and
 propagated clocks; the earlier rows are placement estimates. Report excerpts

@@ -85,9 +85,14 @@ constrained, exceptions, sdc, routing and lvs; power and ir stopped with
 ERROR, since they read the engine's sign-off report, which that copy had
 not made (`runs/reports/ldpc_decoder_cd6efaf_probe.txt`). drc, the
 function checks and the record were not run. Its full sign-off, own
-checks and views have not been run, so the figures above and in
-`runs/signoff.csv` stay those of decoder `base`, and no `make signoff` of
-the present commit has ended.
+checks and views have not been run, so the figures above stay those of
+decoder `base`, and no `make signoff` of the present commit has ended. In
+`runs/signoff.csv` the top's slack, area, wire-length and endpoint rows
+are now of this top (`--only` with `--record`: setup 0.05212 ns, hold
+0.003315 ns, cell area 4,885 um2, wire 415,460 um), since its setup
+slack lies 24.8 ps from decoder `base`'s, beyond the record check's 2% of
+the period; its power, bench and synthesis rows stay decoder `base`'s, and
+power has not been judged on this top.
 
 `make signoff` builds both levels from a clean checkout and signs them off
 (section Use). Each stage leaves a stamp of its inputs' content
@@ -157,9 +162,12 @@ of the present RTL and benches. `runs/runs.rst` lists the runs and
   placement, not as one `make signoff`, and their top has had a sign-off
   probe only (section above). Its full sign-off at both levels, the own
   checks and the views are open. The figures of record are still decoder
-  `base`'s, whose top was built with the tree builder's default rules. The
-  stages of a clean run took about 4 hours here (engine 2 h 38 min, top
-  about 1 h 15 min), and sign-off of both levels comes after them.
+  `base`'s, whose top was built with the tree builder's default rules;
+  in `runs/signoff.csv` the top's slack and layout rows are of the top of
+  cd6efaf, its power row is decoder `base`'s, and whether that top's
+  power lies within the record check's 2% of it has not been measured.
+  The stages of a clean run took about 4 hours here (engine 2 h 38 min,
+  top about 1 h 15 min), and sign-off of both levels comes after them.
 - The Integration note still gives the figures of release 1.1 (decoder 22
   on engine 11's views); it has not been redone for decoder `base`.
 - The engine's own bench does not reach the speculative unload (its cases
