@@ -590,7 +590,7 @@ the last column give the cause and the reports.
 
    * - decoder ``base`` of cd6efaf (``-apply_ndr none``), ``top-cts`` to ``top-abstract``, then sign-off probes
      - e1dc024; copy of the clean run of 44e4c85 after ``top-place``, stages run one at a time (12 threads, about 70 min from ``top-cts``); probes in the copy
-     - tree: the same FLW lines as with the rules; first global route: 4 extra iterations (39 s); ``top-route`` detailed route 0 violations (12 min 34 s); ``top-eco``: 39 cells to RVT; ``top-eco-route``: 3 strip cells moved, one leaf split into two copies, 0 violations; ``top-eco-hold``: setup round nothing to size, 5 hold cells, 0 violations; ``top-eco-flops``: nothing to change. Probes: clocks, electrical, slack, placement, structure, equiv, crossings, grid, macros, constrained, exceptions, sdc, routing and lvs pass; power and ir ERROR (no engine sign-off report in the copy); drc, function checks and record not run
+     - tree: the same FLW lines as with the rules; first global route: 4 extra iterations (39 s); ``top-route`` detailed route 0 violations (12 min 34 s); ``top-eco``: 39 cells to RVT; ``top-eco-route``: 3 strip cells moved, one leaf split into two copies, 0 violations; ``top-eco-hold``: setup round nothing to size, 5 hold cells, 0 violations; ``top-eco-flops``: nothing to change. Probes: clocks, electrical, slack, placement, structure, equiv, crossings, grid, macros, constrained, exceptions, sdc, routing and lvs pass; power and ir ERROR (no engine sign-off report in the copy); then, after the engine's ``--only power`` (36.515 mW), the top's power passes (10.31 mW, the engines counted only as their Liberty states, not comparable with the recorded 302.3 mW); drc, function checks and record not run
      - +52.1 (SS, sign-off probe: ``u_collector.u_payload_gate`` enable)
      - 0
      - +6.3 (SS), +3.3 (FF)

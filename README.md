@@ -91,8 +91,10 @@ decoder `base`, and no `make signoff` of the present commit has ended. In
 are now of this top (`--only` with `--record`: setup 0.05212 ns, hold
 0.003315 ns, cell area 4,885 um2, wire 415,460 um), since its setup
 slack lies 24.8 ps from decoder `base`'s, beyond the record check's 2% of
-the period; its power, bench and synthesis rows stay decoder `base`'s, and
-power has not been judged on this top.
+the period; its power, bench and synthesis rows stay decoder `base`'s. A
+power probe of this top passed at 10.31 mW, with the engines counted only
+as their Liberty states, which is not comparable with the recorded
+302.3 mW of a full run.
 
 `make signoff` builds both levels from a clean checkout and signs them off
 (section Use). Each stage leaves a stamp of its inputs' content
