@@ -87,9 +87,9 @@ engine-eco: $(PLATFORM_STAMP)
 # sign-off's limits: only real violations are repaired, so a clean engine is
 # left as it is and nothing is routed again. The setup round times the
 # flow's constraints, which give each data input the 300 ps slew that the
-# views promise (scripts/engine_inputs.sh times the final engine so): in
-# the clean run of 1dd5dfc, scan_en into the code table's scan enables read
-# -7.9 ps at SS there, through a BUFx10 with 61 loads.
+# views promise (scripts/engine_inputs.sh times the final engine so). At
+# that slew scan_en, through a BUFx10 with 61 loads, can miss setup at the
+# code table's scan enables at SS before this round.
 ENGINE_ECO_ROUTE_SPEF = build/ldpc_engine/eco_spef/$(ENGINE_VARIANT)/route
 ENGINE_ECO_ROUTE_SLEW_TARGET ?= 320
 ENGINE_ECO_ROUTE_CLOCK_SLEW_TARGET ?= 60
@@ -163,8 +163,8 @@ top-place: $(PLATFORM_STAMP)
 # They call the flow's do- steps, which start from the previous stage's
 # database: the stage rules would rebuild from synthesis whenever the views
 # are newer than its netlist.
-# The top runs on TOP_NUM_CORES threads (12 from run decoder 9 on), the
-# engine on NUM_CORES; a run repeats exactly only at the same count.
+# The top runs on TOP_NUM_CORES threads, the engine on NUM_CORES; a run
+# repeats exactly only at the same count.
 TOP_ENGINE_ABSTRACT ?= build/ldpc_engine/abstract
 TOP_NUM_CORES ?= 12
 top_orfs = $(call orfs,ldpc_decoder,$(TOP_VARIANT),$(1) ENGINE_ABSTRACT_DIR=$(CURDIR)/$(TOP_ENGINE_ABSTRACT) \
@@ -225,8 +225,8 @@ eco_route_args = ECO_SETUP_MARGIN=$(1) ECO_HOLD_MARGIN=$(2) ECO_SLEW_LIMIT=$(ECO
 # repair pass (flow/scripts/eco_route_repair.tcl) then runs in an OpenROAD
 # session of its own, up to ECO_ROUTE_REPAIRS passes, and the stage fails on
 # a marker left after the last. A repair pass in the round's own session
-# changed nothing (the clean run of a46ce5e: the same 15 violations after
-# three passes); one in a new session routed the same 15 to none (decoder 19).
+# leaves the violations as they were, where one in a new session can clear
+# them.
 ECO_ROUTE_REPAIRS ?= 3
 # $(call eco_repair_args,KIND,CORNERS) with $$pass set by eco_repairs
 eco_repair_args = run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_route_repair.tcl \
@@ -259,14 +259,13 @@ top-eco-route: $(PLATFORM_STAMP)
 # paths under ECO_ROUTE_SETUP_MARGIN (ps), timed on the extraction itself (up
 # to ECO_ROUTE_SETUP_SIZE_MOVES cells), before repair_design and
 # repair_timing; it stops after global routing. The clock round changes the
-# clock arrivals, and with them the port budgets' reference register: on the
-# clean run of 1dd5dfc after the clock round of 4ab070c, pl_ready into
-# u_collector.reserved[0][4] read -2.4 ps at SS. The hold round puts hold
-# buffers where a path has under ECO_ROUTE_HOLD_MARGIN (ps) and routes both
-# rounds' nets in detail. The clock round moves launch registers to an
-# earlier leaf; in run decoder 19 that cost up to 10 ps of hold on paths
-# into gen_column[2].u_bus_tap.row, and an sr_data path into u_framer, whose
-# cells were RVT already, read -0.4 ps at FF.
+# clock arrivals, and with them the port budgets' reference register, so
+# port paths such as pl_ready into u_collector.reserved[0][4] can miss setup
+# at SS after it. The hold round puts hold buffers where a path has under
+# ECO_ROUTE_HOLD_MARGIN (ps) and routes both rounds' nets in detail. The
+# clock round moves launch registers to an earlier leaf, which costs up to
+# 10 ps of hold on paths into gen_column[2].u_bus_tap.row and can take paths
+# whose cells are RVT already (sr_data into u_framer) below zero at FF.
 ECO_HOLD_SPEF = build/ldpc_decoder/eco_spef/$(TOP_VARIANT)/hold
 ECO_ROUTE_SETUP_SIZE_MOVES ?= 20
 

@@ -73,10 +73,9 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {60 140}
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/supplies_decoder.tcl
 export TNS_END_PERCENT = 100
 # Slew is repaired on placement and global-route estimates to 70% of the
-# limit of 320 ps. In run decoder 9, repaired to the limit itself, 50 pins of
-# routed nets in the spine read up to 381 ps at SS at sign-off, 1.08 to 1.34
-# times their global-route estimate (one wire buffer's input 1.83 times).
-# At 50% the estimate of decoder 9 had 14,592 pins to repair, at 30% 2,102.
+# limit of 320 ps, because routed nets in the spine read 1.08 to 1.34 times
+# their global-route estimate at sign-off (one wire buffer's input 1.83
+# times). A 50% margin would give about seven times as many pins to repair.
 export SLEW_MARGIN = 30
 
 # clock tree
@@ -90,16 +89,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export LDPC_SDC = $(PROJECT_DIR)/flow/sdc/ldpc_decoder_flow.sdc
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 # The tree's nets keep the default routing rule (-apply_ndr none). The tree
-# builder's own default gives the upper levels a double-spacing rule: on the
-# top that is 248 clock nets, 128 of them of the 64 gated trees of
-# u_apb_regs in the middle of the spine, where the clock layers (M4 to M7)
-# also carry the strip and long port nets. There the router's repair after
-# the first global route stops with GRT-0183 (heap underflow during 3D maze
-# routing) on such a net, clknet_0_u_apb_regs.gen_entry[3].shift_clk, in
-# the clean run of 44e4c85. The same tree without the rule routed globally
-# in 4 extra iterations (39 s, against 128 iterations and 20 minutes) and in
-# detail with no violation. CTS_ARGS replaces the arguments that the flow
-# would give, so they stand here too.
+# builder would give its upper levels a double-spacing rule, and in the middle
+# of the spine those nets share the clock layers (M4 to M7) with the strip
+# and long port nets that strip_layers.tcl keeps there. The router then finds
+# no path inside a net's layer range that meets the rule, and global routing
+# stops with GRT-0183 (heap underflow during 3D maze routing). CTS_ARGS
+# replaces the arguments that the flow would give, so they stand here too.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list "$(CTS_BUF_LIST)" -apply_ndr none
 # each engine clock pin on a leaf buffer of its own (flow/scripts/cts_post.tcl)
 export LDPC_OWN_CLOCK_BUFFER_MASTERS = ldpc_engine
@@ -117,15 +112,15 @@ export LDPC_CLOCK_LEAF_SLEW = 40
 # (flow/scripts/cts_post.tcl)
 export LDPC_PORT_SKEW_CLOCK = clk
 export LDPC_PORT_SKEW_GOAL = 10
-# Routing took up to 5 ps of hold at the top in run decoder 5, and flat
-# timing reads hold a few picoseconds worse than the views.
+# Routing costs up to 5 ps of hold at the top, and flat timing reads hold a
+# few picoseconds worse than the views.
 export HOLD_SLACK_MARGIN = 10
-# Repaired to 2 ps, the shift paths lost up to 15 ps in routing (run decoder 7).
+# The scan shift paths lose up to 15 ps of hold in routing.
 export LDPC_SCAN_HOLD_MARGIN = 10
-# Setup on the stream ports read +0.9 ps in the flow's final report and
-# -29.6 ps at sign-off in run decoder 8, whose extraction and port reference
-# register differ from the flow's; after the tree the same paths had lost
-# 16 ps more by global routing. Repair leaves that much room.
+# Sign-off's extraction and port reference register differ from the flow's,
+# and setup on the stream ports reads about 30 ps worse at sign-off than in
+# the flow's final report. Global routing takes another 16 ps off the same
+# paths after the tree. Repair leaves that much room.
 export SETUP_SLACK_MARGIN = 40
 export SKIP_REPORT_METRICS = 1
 # clock pin slew limit at the typical corner in ps, checked on the stage

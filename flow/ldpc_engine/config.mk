@@ -35,8 +35,8 @@ export GDS_ALLOW_EMPTY = fake.*
 
 # synthesis
 # No adder map and -noabc leave the arithmetic to ABC's speed script, which
-# placed the engine within 40 ps of the period in LVT alone. ABC_AREA = 1
-# (delay mapping at much more area) was not needed.
+# places the engine within 40 ps of the period in LVT alone. ABC_AREA = 1
+# (delay mapping at much more area) is not needed.
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
@@ -46,8 +46,8 @@ export SYNTH_HDL_FRONTEND = slang
 # floorplan
 # Synthesis gives 5,457 um2 of cells (44,373 cells, 4,615 flops) and the
 # macros 3,043 um2 (four 16.72 x 42 um banks and one 8.36 x 28 um regfile).
-# Placement, with the scan flops swapped in and port and repair buffers, left
-# 5,815 um2 of cells on the previous outline. At 53% the core is
+# Placement, with the scan flops swapped in and port and repair buffers,
+# brings the cells to 5,815 um2. At 53% the core is
 # (5,815 + 3,043) / 0.53 = 16,713 um2. The core is 133.92 x 125.28 um
 # (16,777 um2, aspect 1.07), a multiple of 0.432 um across and 2.16 um up so
 # that macros on that grid keep their pins on track, with a 2.16 um margin.
@@ -69,9 +69,9 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 
-# Repair keeps slews 20% inside the limits. The scan_en tree, sized on
-# placement estimates, reached 354 ps at 28 scan enable pins against 320 ps
-# after routing (run engine 8).
+# Repair keeps slews 20% inside the limits. The scan_en tree is sized on
+# placement estimates, and routing can take its scan enable pins about 10%
+# past the 320 ps limit.
 export SLEW_MARGIN = 20
 
 # clock tree
@@ -91,8 +91,8 @@ export LDPC_DETACH_CLOCK_MASTERS = fakeram_256x64 fakeregfile_64x64
 export LDPC_VIEW_MAX_TRANSITION = 300
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 # Hold inside a partition reads a few picoseconds worse in flat timing than
-# alone, and routing took 12 ps off a 10 ps margin at a bank's write data in
-# the first routed run, so the engine keeps 20 ps of hold margin.
+# alone, and routing takes up to 12 ps of hold off a bank's write data, so
+# the engine keeps 20 ps of hold margin.
 export HOLD_SLACK_MARGIN = 20
 export SKIP_REPORT_METRICS = 1
 # clock pin slew limit at the typical corner in ps, checked on the stage

@@ -3,9 +3,9 @@
 
 The tree builder balances each macro clock pin against the view's
 max_clock_tree_path. The engine's registers are clocked from the minimum to
-the maximum of its own tree, and in the flat timing of runs engine 7 and
-decoder 5 their mean arrival lay at the view's minimum: a top balanced to the
-maximum clocked its registers 86 ps after the engines'. The copy gives
+the maximum of its own tree, but in flat timing their mean arrival lies at
+the view's minimum. A top balanced to the maximum clocks its registers about
+86 ps after the engines'. The copy gives
 max_clock_tree_path the values of min_clock_tree_path and is otherwise the
 view unchanged. It serves the tree build alone; timing repair and sign-off
 read the views themselves.

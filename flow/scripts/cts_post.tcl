@@ -90,13 +90,13 @@ if {[llength $::ldpc_detached_clock_pins] > 0} {
 }
 
 # Each clock pin of a macro named in LDPC_OWN_CLOCK_BUFFER_MASTERS gets a
-# leaf buffer of its own. The tree builder hung two engine clock pins on one
-# leaf, whose edge reached them at 205 ps (run decoder 5). A pin that shares
-# its net gets a copy of the net's driver on the driver's input net, beside
-# that driver, so that the pin's arrival stays what the tree was balanced
-# to. Placed at the pin instead, the copy stretched the driver's input net
-# across the die: in run decoder 8 that trunk net ran 207 um and reached the
-# leaf beside it 78.7 ps late at FF.
+# leaf buffer of its own, because the tree builder can hang two engine
+# clock pins on one leaf, whose edge then reaches them far over the clock
+# slew limit. A pin that shares its net gets a copy of the net's driver on
+# the driver's input net, beside that driver, so that the pin's arrival
+# stays what the tree was balanced to. The copy is not placed at the pin,
+# because that stretches the driver's input net across the die and makes
+# the other leaves on that trunk late.
 if {[info exists ::env(LDPC_OWN_CLOCK_BUFFER_MASTERS)]} {
   set copies 0
   foreach inst [$block getInsts] {
@@ -127,10 +127,10 @@ if {[info exists ::env(LDPC_OWN_CLOCK_BUFFER_MASTERS)]} {
 }
 
 # A register far from its leaf buffer moves to the nearest leaf of the same
-# tree. In run decoder 9 the tree builder put two registers of the gated
-# list-generator tree on a leaf whose other sinks stood 125 um east of them,
-# and the leaf's edge reached them at 88.1 ps at TT against the clock slew
-# limit of 60. A register moves when it stands more than
+# tree. The tree builder can put registers of a gated tree on a leaf whose
+# other sinks stand over 100 um away, and the leaf's edge then reaches them
+# well over the clock slew limit of 60 ps at TT. A register moves when it
+# stands more than
 # LDPC_CLOCK_SINK_REACH (um, Manhattan) from its leaf buffer and another leaf
 # buffer under the same clock root (the net above the leaves' buffer chains)
 # is less than half as far. Leaves of one tree stand at the same level, so
@@ -168,9 +168,8 @@ if {[info exists ::env(LDPC_CLOCK_SINK_REACH)]} {
   set reach [expr {$::env(LDPC_CLOCK_SINK_REACH) * $dbu}]
   # A leaf is any clock buffer whose net clocks registers: the tree builder
   # names those of the register trees clkbuf_leaf_*, and those of the gated
-  # trees clkbuf_<level>_<index>__f_*. In run decoder 13 such a gated leaf
-  # of u_dispatcher.row_clk drove 7 registers spread over 154 um of the
-  # spine, and they saw up to 109.9 ps of clock slew at TT.
+  # trees clkbuf_<level>_<index>__f_*. A gated leaf (u_dispatcher.row_clk)
+  # can spread its registers along the spine as far as a register leaf.
   set leaves [dict create]
   foreach inst [$block getInsts] {
     if {![string match clkbuf_* [$inst getName]] || ![string match BUF* [[$inst getMaster] getName]]} continue
@@ -254,10 +253,10 @@ if {[info exists ::env(LDPC_CLOCK_SINK_REACH)]} {
 
 # Clock buffers that legalization left far from the sinks they drive stand
 # at the nearest free site to their sinks' centroid, locked while the cells
-# around them are legalized again. In run decoder 7 a leaf of the gated
-# list-generator tree stood 62 um east of its farthest sink, and its sinks saw
-# 71.4 ps of clock slew at TT against the limit of 60. LDPC_CLOCK_BUFFER_REACH
-# (um) is the distance from the sinks' bounding box that a buffer may keep.
+# around them are legalized again. A leaf left tens of um from its sinks
+# gives them clock slew over the limit of 60 ps at TT.
+# LDPC_CLOCK_BUFFER_REACH (um) is the distance from the sinks' bounding box
+# that a buffer may keep.
 if {[info exists ::env(LDPC_CLOCK_BUFFER_REACH)]} {
   set dbu [$block getDbUnitsPerMicron]
   set reach [expr {round($::env(LDPC_CLOCK_BUFFER_REACH) * $dbu)}]
@@ -358,11 +357,9 @@ if {[info exists ::env(LDPC_CLOCK_LEAF_SLEW)] || [info exists ::env(LDPC_PORT_SK
 }
 
 # Buffers of the tree with slow edges at their registers step up to the
-# next size of the tree's buffer list. In run decoder 15 a BUFx8 leaf of the
-# gated list-generator tree drove 27 registers; the slow corner's placement
-# estimate gave 58.0 ps at their clock pins, and sign-off read 68.2 ps at TT
-# on the routed top against the limit of 60. Routing adds to the estimate,
-# so the bar is LDPC_CLOCK_LEAF_SLEW (ps, slow corner, placement estimate).
+# next size of the tree's buffer list. Routing adds to this stage's
+# estimate, so the bar LDPC_CLOCK_LEAF_SLEW (ps, slow corner, placement
+# estimate) is set below the sign-off limit of 60 ps at TT.
 
 proc ldpc_register_clock_slew {net} {
   set worst 0
@@ -401,14 +398,13 @@ if {[info exists ::env(LDPC_CLOCK_LEAF_SLEW)]} {
 
 # Registers on port paths must see their clock near its mean arrival: the
 # port budgets count from the mean, and sign-off holds each such register to
-# 5% of the period from it at every corner. The tree builder balanced the
-# gated tree of the stream's input registers short: in run decoder 15 the
-# 96 registers of u_framer.port_data stood 55 ps before the mean on this
-# stage's estimate at the slow corner, and 68.4 ps before it at SS at
-# sign-off, against 55.6 ps. A clock gate whose port registers' mean arrival
-# is more than LDPC_PORT_SKEW_GOAL (ps, slow corner) before the clock's
-# mean gets buffers of the tree in front of its clock input, one at a time,
-# until it is within the goal. Registers on port paths are the registers at
+# 5% of the period from it at every corner. The tree builder balances the
+# gated tree of the stream's input registers (u_framer.port_data) short,
+# and they fall further before the mean from this stage's estimate to
+# sign-off. A clock gate whose port registers' mean arrival is more than
+# LDPC_PORT_SKEW_GOAL (ps, slow corner) before the clock's mean gets
+# buffers of the tree in front of its clock input, one at a time, until it
+# is within the goal. Registers on port paths are the registers at
 # the ends of the timed paths from the inputs and to the outputs whose port
 # delays count on the same clock.
 proc ldpc_gate_of {inst} {

@@ -33,9 +33,8 @@ slack_line "before the ECO"
 # RVT, whose enable setup is the longest, and the hold pass below leaves
 # these cells alone.
 # find_timing_paths -slack_max and get_property slack take and give the
-# user's unit (ps); up to decoder 20 these margins went through
-# sta::time_ui_sta first, so that the search saw them in seconds read as
-# ps, a margin of 0
+# user's unit (ps), so the margins go in as they are. Passed through
+# sta::time_ui_sta, they would be seconds read as ps, a margin of 0.
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set setup_cells {}
 for {set pass 1} {$pass <= 3} {incr pass} {
@@ -98,8 +97,8 @@ for {set pass 1} {$pass <= 5} {incr pass} {
 utl::info FLW 962 "$swapped cells to RVT in all"
 
 # Hold at the slow corner. A shift path from one gated tree into another can
-# run from QN straight into SI with no cell between, and missed hold at SS
-# alone in run decoder 9 (-0.9 ps). On such a path the launching flop becomes
+# run from QN straight into SI with no cell between, and then misses hold
+# at SS alone, by less than 1 ps. On such a path the launching flop becomes
 # its RVT twin, whose clock to output is longer, where every setup path from
 # that flop keeps ECO_FLOP_SETUP_ROOM (ps) at the slow corner; on other
 # paths the LVT gates and buffers become RVT as above.

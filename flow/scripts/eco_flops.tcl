@@ -7,10 +7,8 @@
 # pin is shorter and whose footprint and pins are the same, and the database
 # is written again. The sr_data paths into u_framer.port_data reach their
 # registers through the port buffer and one hold buffer, both RVT already
-# after the threshold ECO; in run decoder 18 three of them missed hold at FF
-# at sign-off by up to 2.7 ps, and the RVT twin of the register moved the
-# worst to +0.03 ps (sign-off's extraction and constraints in a session of
-# their own).
+# after the threshold ECO, so the register is the one cell left on them
+# that can take a slower threshold.
 # ECO_KIND = check: reports the worst setup and hold of that corner and
 # fails on a miss, writing nothing.
 #
@@ -46,8 +44,8 @@ if {$::env(ECO_KIND) eq "check"} {
     utl::error FLW 989 "timing misses at $::env(CORNERS) after the register ECO"
   }
 } else {
-# find_timing_paths -slack_max takes the user's unit (ps); up to decoder 20
-# the margin went through sta::time_ui_sta first, a margin of 0
+# find_timing_paths -slack_max takes the user's unit (ps), so the margin
+# goes in as it is, not through sta::time_ui_sta
 set margin $::env(ECO_HOLD_MARGIN)
 set swapped 0
 for {set pass 1} {$pass <= 3} {incr pass} {
@@ -77,11 +75,11 @@ utl::info FLW 979 "$swapped registers to RVT for hold"
 # register. A cell is taken only if its output's setup slack at this corner
 # is at least ECO_PATH_SETUP_GUARD (ps), so that the paths through it keep
 # their setup at the slow corner, which the check session then times on its
-# own extraction. The clock path is never touched. In run decoder 19 the
-# clock round had moved nine launch registers of u_dispatcher.bus_row to a
-# leaf 10 to 20 ps earlier, and their paths into gen_column[2].u_bus_tap.row
-# missed hold at FF by up to 4.9 ps with RVT capture registers; each of these
-# paths runs through three LVT hold buffers and an LVT inverter.
+# own extraction. The clock path is never touched. Such misses come from
+# the clock round moving launch registers to an earlier leaf (those of
+# u_dispatcher.bus_row into gen_column[2].u_bus_tap.row) when the capture
+# registers are RVT already; these paths run through LVT hold buffers and
+# an LVT inverter.
 proc slower_twin {db name} {
   if {![regexp {^(.*_ASAP7_75t_)(SL|L)$} $name -> base vt]} { return NULL }
   return [$db findMaster [expr {$vt eq "SL" ? "${base}L" : "${base}R"}]]
@@ -136,9 +134,9 @@ for {set pass 1} {$pass <= $::env(ECO_PATH_PASSES)} {incr pass} {
   }
   incr path_swaps $changed
   if {$changed == 0} break
-  # Timed incrementally after swaps between setup and hold queries, run
-  # decoder 20's first session read -362.4 ps of setup at FF, where a new
-  # session with the same swaps read +246.0 ps; all delays are found again.
+  # Incremental timing after swaps between setup and hold queries can be
+  # far off (a setup slack at FF some 600 ps from what a new session with
+  # the same swaps reads), so all delays are found again.
   sta::delays_invalid
 }
 utl::info FLW 909 "$path_swaps data-path cells to a slower threshold for hold"

@@ -45,11 +45,9 @@ proc ldpc_eco_slew_violations {target} {
 
 # Slew round, strip nets: a net from a cell in the port strip to one cell in
 # the spine runs down the corridor nearest its strip cell and then along the
-# spine to that cell. The spine cell stood under its pin, up to 30 um from
-# the corridor (run decoder 18: strip_drive_net_0 ran 29.5 um on M4 in the
-# spine and 143.9 um on M5 in the corridor, and output844/A saw 328.5 ps at
-# SS against the limit of 320; a BUFx24 in place of its BUFx12f driver gave
-# 318.9 ps on the same extraction, since the wire dominates). The spine cell
+# spine to that cell. The spine cell stands under its pin, up to 30 um from
+# the corridor. The wire dominates the slew of such a net, so a stronger
+# driver barely helps (BUFx24 for BUFx12f gains under 10 ps). The spine cell
 # of each such net over the target moves along its row into the corridor's
 # mouth, which takes that stretch out of the wire. Returns the moved cells.
 proc ldpc_eco_move_strip_ends {violations} {
@@ -111,11 +109,9 @@ proc ldpc_eco_move_strip_ends {violations} {
 # Clock round: a register clock pin over the target (ps) at the loaded corner
 # moves to the sibling leaf, a buffer on the same parent net as its own
 # driver, whose output stands nearest it, when that one is at least
-# min_gain (um) nearer than its own driver. In run decoder 18 the leaf
-# clkbuf_4_0__f_u_dispatcher.row_clk drove registers up to 34 um west of
-# it over about 80 um of routed wire, 65.1 ps at TT against the limit of
-# 60, while the sibling clkbuf_split_11 stood beside them with two
-# registers. Returns the number of clock pins moved.
+# min_gain (um) nearer than its own driver. A gated leaf can drive
+# registers tens of um away while a sibling (a clkbuf_split_* copy) stands
+# beside them. Returns the number of clock pins moved.
 proc ldpc_eco_clock_sinks {target min_gain} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -178,13 +174,12 @@ proc ldpc_eco_clock_sinks {target min_gain} {
 # takes every register of the leaf that stands nearer the centroid than the
 # leaf itself, the slow pins among them; when that would be all of them, the
 # half nearer the leaf stays. More than 20 such registers go to two copies,
-# the west and the east half, each at its half's centroid. The copy stands at the leaf's level, so the
-# moved registers keep their insertion delay to within the wires that change.
-# In the clean run of 1dd5dfc the tree builder's post-step had moved 36
-# registers of u_dispatcher.bus_row onto clkbuf_4_7__f_u_dispatcher.row_clk
-# (a BUFx12 then driving 42 registers over 63 um), and 36 of them read up to
-# 78.9 ps at TT against the limit of 60, none with a sibling leaf nearer.
-# Returns the number of copies.
+# the west and the east half, each at its half's centroid. The copy stands
+# at the leaf's level, so the moved registers keep their insertion delay to
+# within the wires that change. The split is needed because the tree
+# builder's post-step can move a group of registers (u_dispatcher.bus_row)
+# onto one gated leaf of u_dispatcher.row_clk far from them, with no
+# sibling leaf nearer. Returns the number of copies.
 source $::env(PROJECT_DIR)/flow/scripts/clock_procs.tcl
 proc ldpc_eco_clock_split {} {
   set block [ord::get_db_block]
@@ -305,12 +300,11 @@ proc ldpc_eco_find {block kind name} {
 # 6_0_eco_KIND_route.open names the pass and the count, and the next pass
 # runs in an OpenROAD session of its own (the Makefile's eco_repairs); 1 is
 # returned only when no violation is left.
-# A repair pass in the same session as the pass before it changed nothing:
-# in the clean run of a46ce5e, three such passes (wires cleared, the
-# non-default rule taken off, seeds 2 and 3) each ended on the same 15
-# violations as pass 0, and their logs show no DRT-0149 or DRT-0150 (the
-# router reading the design again). In run decoder 19 the same 15 routed to
-# none in a pass in a new session on the saved database.
+# A repair pass in the same session as the pass before it changes nothing.
+# With wires cleared, the non-default rule taken off or a new seed, it ends
+# on the same violations, and its log shows no DRT-0149 or DRT-0150 (the
+# router reading the design again). A new session on the saved database
+# can route such violations.
 proc ldpc_eco_route_pass {pass} {
   set kind $::env(ECO_KIND)
   set marker $::env(RESULTS_DIR)/6_0_eco_${kind}_route.open
@@ -330,10 +324,9 @@ proc ldpc_eco_route_pass {pass} {
 
 # The repair pass (eco_route_repair.tcl): the nets that the last pass's
 # violations name lose their wires and the tree's non-default rule (double
-# spacing, for which the rails beside the register pins leave no room: run
-# decoder 19's clock round, shorts of two leaf nets with signal nets and
-# spacing of two tree nets to the rails), and are routed again with the
-# seed pass + 1 (-or_seed; seed 2 routed decoder 19's 15 to none).
+# spacing, for which the rails beside the register pins leave no room, so
+# leaf nets short to signal nets and tree nets break spacing to the rails),
+# and are routed again with the seed pass + 1 (-or_seed).
 # Returns the number of nets cleared.
 proc ldpc_eco_clear_violations {block drc_report pass} {
   if {![file exists $drc_report]} {
@@ -383,12 +376,11 @@ proc ldpc_eco_violations {text} {
 }
 
 # Setup round, sizes timed on the extraction. repair_timing times each move
-# on a new global-route estimate of the nets that the move touches; on the
-# top after the clock round of 4ab070c it found no move for a 2.4 ps miss at
-# SS (RSZ-0062) from pl_ready into u_collector, where the BUFx2 place8328,
-# one size up to BUFx4f, gives +20.4 ps on the same extraction. A resized
-# cell keeps its nets and their extracted parasitics, with its new pin
-# capacitances, so each trial here is timed on the extraction itself.
+# on a new global-route estimate of the nets that the move touches, and on
+# the top it can find no move (RSZ-0062) for a miss of a few ps that one
+# buffer size up repairs on the extraction. A resized cell keeps its nets
+# and their extracted parasitics, with its new pin capacitances, so each
+# trial here is timed on the extraction itself.
 # While the worst setup slack is under margin (ps), every combinational cell
 # of the worst path that is not dont_touch is tried at each other drive of
 # its family (same function and threshold, not in DONT_USE_CELLS, same

@@ -11,8 +11,8 @@
 #          typical corner to a nearer sibling leaf, and splits a leaf whose
 #          slow pins have none (flow/scripts/eco_procs.tcl)
 # Port budgets then name the register nearest the mean clock arrival of that
-# corner alone, as sign-off does; with both corners loaded, the flow's
-# reference register stood 30 ps from sign-off's at SS in run decoder 8.
+# corner alone, as sign-off does. With both corners loaded, the flow's
+# reference register can stand some 30 ps from sign-off's at SS.
 #
 # Reads 6_1_fill.odb, repairs, legalizes the new, resized and moved cells
 # alone, routes again, globally and in detail, only the nets whose pins or
@@ -40,10 +40,10 @@ if {![file exists $::env(ECO_SPEF)]} {
 }
 
 # The SDC is read after the parasitics, so that the reference registers of
-# the port budgets come from the extracted clock arrivals. Read before them
-# (up to run decoder 20), the budgets came from estimated arrivals: the hold
-# round of decoder 20 saw sr_data[29] into u_framer.port_data[29] over its
-# 4 ps margin and left it at -0.4 ps on the extraction.
+# the port budgets come from the extracted clock arrivals. Read before them,
+# the budgets come from estimated arrivals, and the hold round can pass a
+# port path (sr_data into u_framer.port_data) over its margin that then
+# misses on the extraction.
 read_spef $::env(ECO_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(LDPC_SDC)
@@ -244,8 +244,8 @@ foreach net $retyped {
 # and the next round routes its nets in detail with its own: each detailed
 # route of the top takes the better part of an hour, however few the nets.
 # It can stop with DRT-1231 (a pin without access point) on a net that was
-# not touched (run decoder 19's slew round: the SE pin of a register of
-# u_apb_regs); that net then loses its wires too, and routing starts again,
+# not touched (such as the SE pin of a register of u_apb_regs); that net
+# then loses its wires too, and routing starts again,
 # up to ECO_ROUTE_ATTEMPTS times. Violations left after it are repaired in
 # sessions of their own (flow/scripts/eco_route_repair.tcl), which then fill
 # and write 6_1_fill.odb; this session does so only when none is left.

@@ -144,16 +144,16 @@ place_edge $south_pins 0
 
 # port strip
 # Each stream port lands on M7 at the north edge. With the north row against
-# that edge, the nearest rows lay one engine height away in the spine: the
-# router took the port wires down the engines' margins on M3, and in run
-# decoder 9 sr_data[64] reached its input buffer at 393 ps at SS (sr_last:
-# 5.4 kohm and 37 fF). The strip between the north row and the north edge
-# gives the ports' buffers rows right under their pins, so that each port
-# wire is a short drop and a buffer drives the long wire to the spine. Its
-# depth holds one pair of the M6 supply straps outside the engines' halo,
-# from which its rails are fed. Its rows are cut to the part under the pins
-# and DECODER_PORT_STRIP_MARGIN on each side. Blockages would leave the taps
-# and end caps of the full rows inside them.
+# that edge, the nearest rows would lie one engine height away in the spine,
+# and each port wire would run down the engines' margins on M3 to its input
+# buffer (about 5 kohm and 37 fF, near 400 ps of slew at SS). The strip
+# between the north row and the north edge gives the ports' buffers rows
+# right under their pins, so that each port wire is a short drop and a
+# buffer drives the long wire to the spine. Its depth holds one pair of the
+# M6 supply straps outside the engines' halo, from which its rails are fed.
+# Its rows are cut to the part under the pins and DECODER_PORT_STRIP_MARGIN
+# on each side. Blockages would leave the taps and end caps of the full rows
+# inside them.
 lassign $north_span first_pin last_pin
 set margin $::env(DECODER_PORT_STRIP_MARGIN)
 set strip_y0 [expr {round(($north_y + $engine_height) * $::dbu)}]

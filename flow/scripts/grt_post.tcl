@@ -1,8 +1,9 @@
 # Port budgets are read again on global-route parasitics. The SDC written
 # after the tree names the register nearest the mean clock arrival of
-# placement estimates as each port's reference, and in run decoder 6a that
-# register lay 21 ps after the routed mean at FF, which the hold repair of
-# this stage never saw. The hold repair is then run again to the same margins.
+# placement estimates as each port's reference, and on routed parasitics that
+# register can lie about 20 ps after the mean at FF, which the hold repair
+# after the tree does not see. The hold repair is then run again to the
+# same margins.
 estimate_parasitics -global_routing
 set ::clock_tree_built 1
 read_sdc $::env(LDPC_SDC)
@@ -25,9 +26,8 @@ check_placement -verbose
 global_route -end_incremental
 
 # Hold buffers of the stream paths go in beside the port buffer, where they
-# would drive the channel wire; in the spine they add less delay than the
-# repair counted (run decoder 18's third global route: hold from 10 to
-# 3.9 ps on the estimate). The repair runs once more on the new routes.
+# would drive the channel wire. Moved to the spine they add less delay than
+# the repair counted, so the repair runs once more on the new routes.
 if {$moved > 0} {
   estimate_parasitics -global_routing
   report_worst_slack -min

@@ -22,12 +22,11 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # column pitch of 148.608 um 16 times, and the offset puts a pair astride
 # every engine's centre line, so that each strap gets a landing of each net
 # 0.5 um from its middle and then every 9.288 um. With landings 10.8 um apart
-# and at any phase, the middle of a strap lay up to 5.7 um of M6 from its
-# landing, and the drop was 3.82% on VDD and 4.51% on VSS (run decoder 5).
-# M8 and M9 carry power only, at a 5.4 um pitch. On the floorplan of run
-# decoder 5, with the engines' power alone, this grid read 0.59% on VDD and
-# 1.03% on VSS, against 2.36% and 2.45% with the M7 pairs and the former
-# 21.6 um pitch of M8 and M9.
+# at any phase, the middle of a strap can lie up to 5.7 um of M6 from its
+# landing, and the drop reaches about 3.8% on VDD and 4.5% on VSS.
+# M8 and M9 carry power only, at a 5.4 um pitch. With the engines' power
+# alone this grid drops 0.59% on VDD and 1.03% on VSS, against 2.36% and
+# 2.45% with the M7 pairs and a 21.6 um pitch of M8 and M9.
 lassign $::env(DECODER_M7_STRAPS) m7_width m7_spacing m7_pitch m7_offset
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.0
@@ -46,9 +45,9 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # The engine supply pins are its M6 straps. Every M7 strap that crosses an
 # engine drops onto each strap of its net.
 # The spine's M5 straps stop short of this halo. With the rows' halo of
-# 1.08 um they ended 0.5 um inside the spine, the VSS rails on its north and
-# south edges had no via to M5, and the drop on them reached 4.91% (run
-# decoder 7). Half the rows' halo leaves room for the edge rails' vias.
+# 1.08 um they would end 0.5 um inside the spine, and the VSS rails on its
+# north and south edges would have no via to M5 (about 4.9% drop on them).
+# Half the rows' halo leaves room for the edge rails' vias.
 define_pdn_grid -name engines -voltage_domains CORE -macro -cells ldpc_engine \
   -halo [lrepeat 4 [expr {$::env(MACRO_ROWS_HALO_Y) / 2}]]
 add_pdn_connect -grid engines -layers {M6 M7} -cut_pitch 0.078

@@ -12,9 +12,9 @@ define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 # The M5 straps carry each macro's current from its M4 rails up to the M6
-# straps. At 0.12 um the decision memory's drop was 1.84% (run engine 7), most
-# of it on M5; at 0.216 um (a width of the layer's width table) a trial on the
-# floorplan read 1.20% on VSS for the macros' power alone.
+# straps. At 0.12 um the decision memory's drop is about 1.84%, most of it on
+# M5. At 0.216 um (a width of the layer's width table) it is 1.20% on VSS for
+# the macros' power alone.
 add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}

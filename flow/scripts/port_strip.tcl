@@ -1,20 +1,18 @@
 # The strip between the north row and the north edge takes the stream ports'
 # buffers only. The placer pulls the port registers and their logic towards
-# the pins as well (95 registers and 72 gates stood in the strip after global
-# placement in run decoder 12), which would hang a clock tree branch one
-# engine height from the spine. Each port buffer goes under its pin, and any
-# other cell that would legalize into the strip goes to the spine's north
-# row at the same x. Repair and legalization come after this step.
+# the pins as well, which would hang a clock tree branch one engine height
+# from the spine. Each port buffer goes under its pin, and any other cell
+# that would legalize into the strip goes to the spine's north row at the
+# same x. Repair and legalization come after this step.
 #
 # The wire between the strip and the spine runs one engine height (about
-# 137 um) down a channel, mostly on M3. In run decoder 13 the port buffers
-# stayed BUFx2 and drove it alone: sr_data[46]'s buffer saw 4.6 kohm and
-# 30.1 fF of wire, and its register 388.5 ps of slew against the limit of
-# 320; sr_valid lost 148 ps there and setup missed by 30 ps. So each input
+# 137 um) down a channel, mostly on M3, at about 4.6 kohm and 30 fF. A BUFx2
+# driving it alone gives its register close to 390 ps of slew against the
+# limit of 320 and costs the stream paths their setup margin. So each input
 # port buffer becomes DECODER_PORT_BUFFER, and each output port buffer is fed
 # by a DECODER_PORT_BUFFER of its own in the spine's north row under its pin,
 # which drives the channel wire. The resizer leaves the drivers as they are
-# (dont_touch): its wire estimate at global route gave that net 137.7 ps.
+# (dont_touch), since its global-route wire estimate gives that net 138 ps.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -56,8 +54,8 @@ foreach bterm [$block getBTerms] {
   set inst [[lindex $iterms 0] getInst]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   if {[$bterm getIoType] eq "INPUT"} {
-    # not dont_touch: hold repair on the port's registers then buffers at
-    # the port itself, which fails (RSZ-3009 on sr_data[58], run decoder 14)
+    # not dont_touch: hold repair on the port's registers would then buffer
+    # at the port itself, which fails with RSZ-3009
     $inst swapMaster $strong
   } else {
     set input [$inst findITerm A]
@@ -83,8 +81,8 @@ foreach bterm [$block getBTerms] {
 }
 
 # The drivers get their supplies before they become dont_touch, since
-# global_connect leaves dont_touch cells alone: in run decoder 15 their 86
-# supply pins stayed on no net, and sign-off's grid check failed on them.
+# global_connect leaves dont_touch cells alone. Their supply pins would stay
+# on no net and fail the grid check at sign-off.
 global_connect
 foreach driver $new_drivers {
   $driver setDoNotTouch 1

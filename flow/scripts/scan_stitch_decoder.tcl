@@ -61,9 +61,9 @@ proc column_order {insts} {
 
 # Flops are stitched clock net by clock net, so that a shift path stays under
 # one clock gate. Stitched by location alone, neighbours on different gated
-# trees were up to 107 ps apart at SS, and the shift paths took 7,740 hold
-# buffers (run decoder 7). The clock nets are visited in the column order of
-# their centroids.
+# trees can be about 100 ps apart at SS, and the shift paths then need
+# thousands of hold buffers. The clock nets are visited in the column order
+# of their centroids.
 proc gate_order {insts} {
   set groups [dict create]
   foreach inst $insts {

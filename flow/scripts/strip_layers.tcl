@@ -2,12 +2,10 @@
 # the port strip and the spine go to the upper layers.
 #
 # Each of these nets runs one engine height (about 137 um) down a channel.
-# The router took them mostly on M3 (36 ohm/um in the platform's layer RC,
-# against 19 on M5 and 13 on M7): in run decoder 15 the worst,
-# u_framer.port_data[86]'s, had 5.2 kohm and 34.1 fF on 137.5 um of M3 and
-# its register saw 347.5 ps of slew at SS at sign-off, against the limit of
-# 320, although a BUFx12f drove it. Resistance-aware routing moved little of
-# it (run decoder 16: M3 guides of these nets from 3,814 to 3,129 um).
+# The router takes them mostly on M3 (36 ohm/um in the platform's layer RC,
+# against 19 on M5 and 13 on M7), where such a net is about 5.2 kohm and
+# 34 fF and its register sees more than the 320 ps slew limit at SS, even
+# behind a BUFx12f. Resistance-aware routing moves little of it.
 #
 # The router has one layer range for signal nets and one for clock nets
 # that reach no register clock pin (set_routing_layers -clock, M4 to M7 on
@@ -30,10 +28,9 @@ utl::info FLW 956 [format "%d nets between the port strip and the spine and %d p
   [[[ord::get_db_tech] findRoutingLayer [$block getMinLayerForClock]] getName] \
   [[[ord::get_db_tech] findRoutingLayer [$block getMaxLayerForClock]] getName]]
 
-# The clock layer range alone left about one net in five of these on M3 in
-# the corridors between the engines nearest the pins (run decoder 18's first
-# global routes: 31 of the 142 strip nets and 17 of the 116 long south port
-# nets). In the corridors whose x range comes within
+# The clock layer range alone leaves about one net in five of these on M3 in
+# the corridors between the engines nearest the pins. In the corridors whose
+# x range comes within
 # LDPC_CORRIDOR_REACH (um) of the pins of the side that they face, M3 has
 # no capacity for global routing, 5 um short of each end, so that every
 # vertical wire there takes M5 or M7. A corridor spans the gap between two

@@ -31,10 +31,10 @@ proc ldpc_is_port_buffer {inst} {
 
 # Cells that a repair put into the strip go to the spine's north row at the
 # same x, for legalization. Timing repair puts its hold buffers beside the
-# driver: in a trial on run decoder 17's placement 94 hold buffers of the
-# sr_data paths stood in the strip after global routing, each a BUFx2
-# driving the channel wire in place of the port buffer. Moved to the spine
-# they still add their delay, and the port buffer drives the wire again.
+# driver, and the hold buffers of the sr_data paths would stand in the strip,
+# each a BUFx2 driving the channel wire in place of the port buffer. Moved
+# to the spine they still add their delay, and the port buffer drives the
+# wire again.
 proc ldpc_keep_strip {} {
   set block [ord::get_db_block]
   lassign [ldpc_strip_rows] strip_y0 spine_row_y
@@ -85,11 +85,10 @@ proc ldpc_pin_distance {bterm inst} {
 
 # Port nets that run far from their pin to their cell are typed CLOCK as
 # well: the south ports have no strip, and their buffers stand in the spine
-# one engine height from the pins. In run decoder 15 scan_in[5]'s net ran
-# 130 um to its buffer in the spine, which saw 331.4 ps of slew at SS, and
-# the output buffers of apb_prdata[14] and scan_out[13] drove such wires at
-# 327 ps. LDPC_PORT_WIRE_LAYER_LENGTH (um) is the distance, pin to farthest
-# cell pin, from which a port net goes on the upper layers.
+# one engine height from the pins. On M3 such a wire of about 130 um takes
+# the slew of an input or output port buffer over the 320 ps limit at SS.
+# LDPC_PORT_WIRE_LAYER_LENGTH (um) is the distance, pin to farthest cell
+# pin, from which a port net goes on the upper layers.
 proc ldpc_mark_port_nets {} {
   set block [ord::get_db_block]
   set reach [expr {$::env(LDPC_PORT_WIRE_LAYER_LENGTH) * [$block getDbUnitsPerMicron]}]
@@ -112,11 +111,10 @@ proc ldpc_mark_port_nets {} {
 
 # Output port buffers far from their pins become DECODER_PORT_BUFFER. The
 # south ports have no strip, so their buffers stand in the spine and drive
-# the wire down a channel to the pin themselves: in run decoder 15 the BUFx2
-# buffers of apb_prdata[14] and scan_out[13] gave 327 ps of slew at SS at
-# sign-off against the limit of 320, and on M4 to M7 global routing still
-# estimated up to 249 ps for such buffers (run decoder 18's first global
-# route). The distance is LDPC_PORT_WIRE_LAYER_LENGTH (um), pin to buffer.
+# the wire down a channel to the pin themselves. A BUFx2 there gives more
+# than the 320 ps slew limit at SS, and even on M4 to M7 global routing
+# estimates up to about 250 ps for it. The distance is
+# LDPC_PORT_WIRE_LAYER_LENGTH (um), pin to buffer.
 proc ldpc_strong_far_port_buffers {} {
   set block [ord::get_db_block]
   set reach [expr {$::env(LDPC_PORT_WIRE_LAYER_LENGTH) * [$block getDbUnitsPerMicron]}]
@@ -144,10 +142,9 @@ proc ldpc_strong_far_port_buffers {} {
 # The nets from the strip's pins to their port buffers are dont_touch, so
 # that timing repair buffers the stream paths after the port buffers, where
 # the strip's cells can go to the spine, and not between pin and port
-# buffer. In run decoder 18's first global route the hold repair of the
-# sr_data paths put chains of BUFx2 there; moved to the spine, such a chain
-# ran down the channel and back up to the port buffer, and the port buffer's
-# input read 344 ps on the estimate.
+# buffer. Hold buffers there would be moved to the spine, and the chain
+# would then run down the channel and back up to the port buffer, well over
+# the slew limit at the port buffer's input.
 proc ldpc_hold_port_nets {} {
   set block [ord::get_db_block]
   lassign [ldpc_strip_rows] strip_y0 spine_row_y

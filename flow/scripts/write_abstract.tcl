@@ -42,9 +42,8 @@ write_timing_model -library_name ${design}_${corner} $out_dir/${design}_${corner
 
 # The view carries the kit's slew limit for its pins (LDPC_VIEW_MAX_TRANSITION,
 # in ps), which write_timing_model leaves out. Without it nothing at the level
-# above limits the slew into the partition: in run decoder 9 the extracted
-# slow corner had 643 engine input pins over 320 ps (worst bus_row[144] of
-# u_engine_6, 869 ps), unseen by the flow's repair and by sign-off.
+# above limits the slew into the partition, and hundreds of engine input
+# pins can exceed 320 ps at the slow corner unseen by repair and sign-off.
 if {[info exists ::env(LDPC_VIEW_MAX_TRANSITION)]} {
   set lib_file $out_dir/${design}_${corner}.lib
   set handle [open $lib_file r]

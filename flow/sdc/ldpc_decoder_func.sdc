@@ -55,9 +55,8 @@ set_output_delay {*}$core_edge -min 0 $core_scan_out
 # buffer trees, and the wire from each pin is bounded to one core cycle like a
 # reset's. Both are static in operation and in shift, so they have no hold
 # relation to either clock. Sign-off holds them by case analysis in both
-# modes. With test_mode free, the test_mode net reached the reset muxes of
-# the synchronizers and the eight engines unbuffered (725 ps slew at SS in
-# run decoder 7).
+# modes. Held constant in the flow, the test_mode net would reach the reset
+# muxes of the synchronizers and the eight engines unbuffered.
 if {[info exists ldpc_flow_test_ports_free]} {
   set test_ports [get_ports {scan_en test_mode}]
   set_max_delay 1111 -ignore_clock_latency -from $test_ports

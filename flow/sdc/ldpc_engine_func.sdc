@@ -29,11 +29,10 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 # early and late edges of it would count its slew twice. Sign-off wants a
 # driving cell at every input and reads this file without ldpc_input_slew:
 # there a BUFx4 drives each input, and scripts/engine_inputs.sh times the
-# final engine with the 300 ps. With the slow edge for hold too, the flow saw
-# 4 ps more hold slack at eight bus_row inputs than sign-off (run engine 10).
-# The top's wires and return registers loaded the engine's outputs with at
-# most 26.5 fF (out_valid of u_engine_3) on the slow extraction of run decoder
-# 9; the engine drives 30 fF at every output.
+# final engine with the 300 ps. The slow edge for hold too would give the flow
+# more hold slack at the bus_row inputs than sign-off sees. The engine drives
+# 30 fF at every output, above the load of the top's wires and return
+# registers on the slow extraction (at most about 27 fF, at out_valid).
 if {[info exists ldpc_input_slew]} {
   set_input_transition -max $ldpc_input_slew [all_inputs -no_clocks]
   set_driving_cell -min -lib_cell BUFx4_ASAP7_75t_L [all_inputs -no_clocks]
