@@ -599,6 +599,17 @@ the last column give the cause and the reports.
      - n/a
      - ``runs/reports/ldpc_decoder_cd6efaf_stages.txt``, ``runs/reports/ldpc_decoder_cd6efaf_probe.txt``; slack, area, wire-length and endpoint figures recorded in ``runs/signoff.csv`` (``--only`` with ``--record``), power not; full sign-off, own checks and views not run
 
+   * - clean ``make signoff`` of 2370159, both levels
+     - e1dc024; clean clone, empty HOME, engine 8 threads, top 12, lock compared
+     - every stage, sign-off of both levels, own checks and views ran (make exit 2 on flat timing); engine SIGNOFF PASS (29, record 20 of 20); top SIGNOFF OPEN on drc alone (29 passed, record 22 of 22, 302.43 mW); own checks 12 of 13; final netlists and DEF equal those of the cd6efaf copy above, the engine's netlist, LEF and views equal to 87912ef's
+     - engine +4.6 (SS); top +52.1 (SS)
+     - 0
+     - engine +6.9 (FF); top +3.3 (FF); flat -6.85 (FF, 30 endpoints)
+     - 30 (flat, FF)
+     - top 3,614 M4.W.3 on kit macro supply pins (``tool:`` row)
+     - n/a
+     - ``runs/reports/clean_run_2370159.txt``, ``runs/reports/views_manifest_2370159.txt``, ``runs/pictures/ldpc_decoder_2370159_final.png``
+
 Figures of engines 6 to 9 and decoders 5 to 8 are with extracted parasitics and
 propagated clocks; the earlier rows are placement estimates. Report excerpts
 are in ``runs/reports/`` and the layout pictures in ``runs/pictures/``.

@@ -2,6 +2,12 @@
 
 ## Unreleased
 
+- A clean `make signoff` of 2370159 ran to its end: engine SIGNOFF PASS,
+  top SIGNOFF OPEN on the drc `tool:` row alone, own checks 12 of 13 and
+  the views. Flat timing fails hold at FF (-6.85 ps, 30 engine-to-return-tap
+  endpoints), so make ends with exit 2 (`runs/reports/clean_run_2370159.txt`).
+- Comments and flow notes give each setting's reason without the runs that
+  found it (2370159).
 - The top's clock tree is built with `-apply_ndr none` (cd6efaf,
   `flow/ldpc_decoder/config.mk`). A clean `make signoff` of 44e4c85
   stopped in `top-route`: with the tree builder's default double-spacing

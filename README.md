@@ -15,103 +15,46 @@ hardened engine.
 
 ![ldpc_decoder routed](runs/pictures/ldpc_decoder_small.png)
 
-Both levels now carry the present RTL (since e1dc024 the engine reads the
-five rows after the load and after each iteration as speculative unload
-reads; Specification, Decision memory and convergence). The engine is
-**signed off**; the top is **not signed off**: it passes 28 checks of
-sign-off and is open on drc alone, whose row in `signoff/pending` starts
-with `tool:` (section Open), with `scripts/check_drc_macro_pins.py`
-standing in. The figures below are of this layout, recorded at ee8d764
-(engine) and 7459235 (top), unless a row names another run.
+Both levels carry the present RTL. A clean `make signoff` of 2370159 (a
+clean clone, empty HOME, engine on 8 threads, top on 12) ran every stage,
+the sign-off of both levels, the own checks and the views, and ended with
+exit 2 on one own check (`runs/reports/clean_run_2370159.txt`, pictures
+`runs/pictures/ldpc_engine_2370159_final.png` and
+`runs/pictures/ldpc_decoder_2370159_final.png`, views
+`runs/reports/views_manifest_2370159.txt`):
 
-- **Engine** (run engine `base`): the clean run of 1dd5dfc (`make
-  signoff` on a clean clone, key abc0c33e495d41cc), then `make
-  engine-eco-route` and `make engine-abstract` at 87912ef on its result,
-  whose setup round resized one buffer of the `scan_en` tree.
-  `signoff run signoff/ldpc_engine.toml -j 4 -D variant=base --record`:
-  **SIGNOFF PASS**, 28 checks passed, setup +4.6 ps at SS, hold +6.9 ps at
-  FF, 36.51 mW (`runs/reports/ldpc_engine_base_87912ef_record.txt`).
-- **Top** (run decoder `base`): the same clean run through `top-eco`, then
-  `top-eco-route` at 4ab070c (its clock round split two overloaded leaves),
-  then `top-eco-hold`, `top-eco-flops`, `top-report` and `top-abstract` at
-  6196721, over the engine above. `top-eco-hold`'s new setup round sized
-  one buffer on the extraction (`place8328`, BUFx2 to BUFx12f), which took
-  the `pl_ready` paths from -2.4 to +27.3 ps at SS; its hold round added 6
-  hold buffers and routed with no violation
-  (`runs/reports/ldpc_decoder_base_6196721_eco_hold.txt`).
-  `signoff run signoff/ldpc_decoder.toml -j 12 -D variant=base -D
-  abstract=build/ldpc_engine/abstract -D engine_variant=base --record`:
-  **SIGNOFF OPEN**, 28 checks passed; open: drc, on the same 3,614 M4.W.3
-  markers as decoder 22, all on via pads over the kit macros' supply pins
-  inside the engines. Slack passes at every mode and corner (setup +27.3 ps
-  at SS, hold +2.6 ps at SS and +4.8 ps at FF), as do electrical (304.7 ps
-  at SS), clocks (54.5 ps at TT) and levels
-  (`runs/reports/ldpc_decoder_base_6196721_record.txt`).
-- **Own checks** of `scripts/signoff_all.sh` on both levels pass: engine
-  inputs at 300 ps, scan shift at both levels, four-state reset on the
-  final netlists, the commit bound, the engine's feed points, the drc
-  stand-in, flat timing and the block and layout targets
-  (`runs/reports/own_checks_base_6196721.txt`). The timing model check
-  (`scripts/model_vs_flat.sh`) fails, as it did on decoder 22, now on 103
-  port bits (section Open).
-- `make views` wrote the hand-off views of both levels from these results
-  (`runs/reports/views_manifest_base_6196721.txt`). Pictures:
-  `runs/pictures/ldpc_engine_87912ef_final.png`,
-  `runs/pictures/ldpc_decoder_6196721_final.png`.
+- **Engine**: **SIGNOFF PASS**, 29 checks passed, the lock compared and
+  record 20 of 20 (setup +4.6 ps at SS, hold +6.9 ps at FF, 36.51 mW). Its
+  final netlist, LEF and three timing views are byte for byte those of the
+  signed-off engine of 87912ef (`runs/reports/views_manifest_base_6196721.txt`).
+- **Top**: **SIGNOFF OPEN**, 29 checks passed, open on drc alone, whose
+  row in `signoff/pending` starts with `tool:` (the same 3,614 M4.W.3
+  markers on the kit macros' supply pins inside the engines,
+  `scripts/check_drc_macro_pins.py` standing in). Record 22 of 22: setup
+  +52.1 ps at SS, hold +3.3 ps at FF, 302.43 mW, 4,885 um2 of cells,
+  415,460 um of wire. The top's clock tree takes no non-default rule
+  (`CTS_ARGS` in `flow/ldpc_decoder/config.mk`).
+- **Own checks**: 12 of 13 pass. Flat timing (`scripts/flat_timing.sh`)
+  fails hold at FF by up to -6.85 ps on 30 endpoints, from the engines'
+  `out_data` registers into the return taps of `gen_column[3]` (worst
+  `u_engine_6` into `gen_column[3].gen_row[0].u_return_tap.data[29]`),
+  which the top's sign-off on the engine views passes (section Open).
 
-This layout was not built by one `make signoff` from a clean checkout: the
-stages after `top-eco`, and the engine's second `engine-eco-route`, ran
-one at a time as the flow changed (4ab070c, 87912ef, 6196721). Its top's
-clock tree carries the tree builder's default double-spacing rule on its
-upper levels, which the flow no longer gives (below).
-
-A clean `make signoff` of 44e4c85 built the engine and stopped in
-`top-route`: the repair after the first global route ended with GRT-0183
-(heap underflow during 3D maze routing) on a root net of the APB
-registers' gated clock trees, which carried that rule
-(`runs/reports/ldpc_decoder_44e4c85_clean_run_grt.txt`). Since cd6efaf the
-top's tree is built with `-apply_ndr none` (`flow/ldpc_decoder/config.mk`).
-On that clean run's engine, synthesis and placement, whose inputs cd6efaf
-leaves unchanged, the top's stages of cd6efaf from `top-cts` to
-`top-abstract` ran one at a time and routed with no violation; they took
-about 70 minutes at 12 threads, after 2 h 38 min for the engine's stages
-(`runs/reports/ldpc_decoder_cd6efaf_stages.txt`, picture
-`runs/pictures/ldpc_decoder_cd6efaf_final.png`). A sign-off probe of that
-top (`--only clocks,electrical,slack`, `-j 4`) passed all three: setup
-+52.1 ps at SS, hold +6.3 ps at SS and +3.3 ps at FF, clock slew 49.5 ps
-at TT, port skew 25.6 ps against 55.6, worst slew 310.7 ps at SS. A
-second probe passed placement, structure, equiv, crossings, grid, macros,
-constrained, exceptions, sdc, routing and lvs; power and ir stopped with
-ERROR, since they read the engine's sign-off report, which that copy had
-not made (`runs/reports/ldpc_decoder_cd6efaf_probe.txt`). drc, the
-function checks and the record were not run. Its full sign-off, own
-checks and views have not been run, so the figures above stay those of
-decoder `base`, and no `make signoff` of the present commit has ended. In
-`runs/signoff.csv` the top's slack, area, wire-length and endpoint rows
-are now of this top (`--only` with `--record`: setup 0.05212 ns, hold
-0.003315 ns, cell area 4,885 um2, wire 415,460 um), since its setup
-slack lies 24.8 ps from decoder `base`'s, beyond the record check's 2% of
-the period; its power, bench and synthesis rows stay decoder `base`'s. A
-power probe of this top passed at 10.31 mW, with the engines counted only
-as their Liberty states, which is not comparable with the recorded
-302.3 mW of a full run.
-
-`make signoff` builds both levels from a clean checkout and signs them off
-(section Use). Each stage leaves a stamp of its inputs' content
-(`flow/scripts/run_stages.sh`), so that the command, run again on the same
-checkout, goes on at the stage where it stopped. The stages took about 4
-hours on this machine (section Open), and the sign-off of both levels,
-the own checks and the views come after them, so a clean run is longer
-than a working session.
+The stages of that run give the same final netlists and DEF at both
+levels as the earlier copy whose top stages ran one at a time at cd6efaf.
+The figures below name the run that made them; rows that name decoder
+`base` at 6196721 are of the layout before the top's tree lost its
+non-default rule.
 
 ## Targets
 
-Rows that name engine `base` or decoder `base` are of the present layout
-(section above): engine `base` after the setup round of 87912ef, SIGNOFF
-PASS (`runs/reports/ldpc_engine_base_87912ef_record.txt`); decoder `base`
-after the stages at 6196721, SIGNOFF OPEN with 28 checks passed and only
-the drc `tool:` row open (`runs/reports/ldpc_decoder_base_6196721_record.txt`);
-the own checks of both in `runs/reports/own_checks_base_6196721.txt`. Rows
+Rows that name the clean run of 2370159 are of the present layout
+(`runs/reports/clean_run_2370159.txt`). Rows that name decoder `base` are
+of the top after the stages at 6196721, whose tree carried the non-default
+rule (SIGNOFF OPEN on the drc `tool:` row alone,
+`runs/reports/ldpc_decoder_base_6196721_record.txt`, own checks in
+`runs/reports/own_checks_base_6196721.txt`), and rows that name engine
+`base` are of the engine of 87912ef, which the clean run reproduces. Rows
 that name engine 11 or a decoder with a number are of the RTL of afcab35,
 before the speculative unload (release 1.1). Rows that name the bench are
 of the present RTL and benches. `runs/runs.rst` lists the runs and
@@ -119,7 +62,7 @@ of the present RTL and benches. `runs/runs.rst` lists the runs and
 
 | Target | Measured | Run | State |
 | --- | --- | --- | --- |
-| Core clock 900 MHz at SS 0.63 V 100 C | engine setup +4.6 ps (SS, `score_s[149]`), hold +6.9 ps (FF) at every corner and mode; top setup +27.3 ps (SS, `pl_ready` into `u_collector`), hold +2.6 ps (SS), +4.8 ps (FF), +8.5 ps (TT) | engine base, decoder base | met |
+| Core clock 900 MHz at SS 0.63 V 100 C | engine setup +4.6 ps (SS), hold +6.9 ps (FF) at every corner and mode; top setup +52.1 ps (SS, `u_collector.u_payload_gate` enable), hold +3.3 ps (FF) on the engine views | clean run of 2370159 | met at sign-off; flat hold at FF missed (row below) |
 | APB 100 MHz | met at every corner | decoder base | met |
 | Scan shift 100 MHz | engine met; top scan_shift setup +627.9 ps, hold +2.6 ps | engine base, decoder base | met |
 | Uncertainty 35/8 ps, OCV 5%, macros 10% | `sdc` check passes at both levels | engine base, decoder base | met |
@@ -130,7 +73,7 @@ of the present RTL and benches. `runs/runs.rst` lists the runs and
 | Full scan, every chain shifts | engine 2 chains (2,361 and 2,360 flops), top 18 chains; SCAN PASS on the final netlists | `scripts/scan_shift_sim.sh`, engine base, decoder base | met |
 | No unknown control output after reset | RESET_X PASS on the RTL and on the final netlists (542 cycles) | `scripts/reset_x_sim.sh`, decoder base | met |
 | Flip commits within 7 cycles | 5 cycles, 5,221 flips | `scripts/commit_bound.sh` on the present RTL | met |
-| Flat timing of the top with eight engines | setup +4.6 ps (inside the engines), hold +2.6 ps (slow) and +4.8 ps (fast), both modes; top registers 10.3 ps after the engines' mean arrival at slow (546.9 against 536.6 ps) | `scripts/flat_timing.sh`, engine base, decoder base | met |
+| Flat timing of the top with eight engines | setup +4.6 ps (slow), +274.4 ps (fast); hold +1.3 ps (slow), -6.85 ps (fast, 30 endpoints, `u_engine_6` `out_data` into `gen_column[3].gen_row[0].u_return_tap`), both modes; decoder base: hold +4.8 ps (fast) | `scripts/flat_timing.sh`, clean run of 2370159 | missed (section Open) |
 | Block 2:1 | 584.28 x 292.14 um | decoder base | met |
 | Die area at most 18,000 um2 (engine) and 173,500 um2 (top) | 17,916 um2 and 170,692 um2 (`goals` passes) | engine base, decoder base | met |
 | Streams north, APB and clocks south, on M7 | pin order and sides checked on the final top | `scripts/check_layout_targets.py`, decoder base | met |
@@ -158,18 +101,16 @@ of the present RTL and benches. `runs/runs.rst` lists the runs and
   as on decoder 22, all on such pins (3,472 fakeram_256x64, 142
   fakeregfile_64x64), and no other judged rule. So the top is SIGNOFF OPEN,
   not SIGNOFF PASS.
-- `make signoff` from a clean checkout of this commit has not ended. The
-  clean run of 44e4c85 stopped in `top-route` on GRT-0183, which cd6efaf
-  mends; the top's stages of cd6efaf then ran one at a time on that run's
-  placement, not as one `make signoff`, and their top has had a sign-off
-  probe only (section above). Its full sign-off at both levels, the own
-  checks and the views are open. The figures of record are still decoder
-  `base`'s, whose top was built with the tree builder's default rules;
-  in `runs/signoff.csv` the top's slack and layout rows are of the top of
-  cd6efaf, its power row is decoder `base`'s, and whether that top's
-  power lies within the record check's 2% of it has not been measured.
-  The stages of a clean run took about 4 hours here (engine 2 h 38 min,
-  top about 1 h 15 min), and sign-off of both levels comes after them.
+- Flat timing of the top with all eight engines fails hold at FF on the
+  clean run of 2370159: -6.85 ps worst, 30 endpoints, -93.3 ps in all,
+  both modes; setup and the slow corner pass. The paths run from the
+  engines' `out_data` registers into the top's return taps, and the top's
+  hold repair and sign-off time them on the engine's views, whose clock
+  to output at FF lies later than the flat path (the same optimism as the
+  timing model check's `pl_data` hold). The decoder `base` layout at
+  6196721 passed this check (+4.8 ps at FF). It is not mended: `make
+  signoff` ends with exit 2 on it. `signoff/pending` takes only items of
+  sign-off's own checks, so this miss stands here.
 - The Integration note still gives the figures of release 1.1 (decoder 22
   on engine 11's views); it has not been redone for decoder `base`.
 - The engine's own bench does not reach the speculative unload (its cases
